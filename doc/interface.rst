@@ -67,12 +67,12 @@ reg_rdata[31:0]       out   cfg_clk  valid with reg_ack: read data, 0 after a wr
 ts_clk                in             250 MHz time clock
 time_gray[63:0]       in    ts_clk   Gray-coded time count, one step per ts_clk cycle
 scan_en               in             scan shift enable, 0 in functional operation
-scan_in[39:0]         in             scan chain inputs
-scan_out[39:0]        out            scan chain outputs
+scan_in[47:0]         in             scan chain inputs
+scan_out[47:0]        out            scan chain outputs
 ===================== ===== ======== =============================================
 
 Scan chains 0 to 31 run through the port partitions (port N carries chains 4N to
-4N+3) and chains 32 to 39 through the top. In functional operation ``scan_en``
+4N+3) and chains 32 to 47 through the top. In functional operation ``scan_en``
 is 0, ``scan_in`` is ignored and ``scan_out`` carries no information.
 
 Clocks
@@ -427,7 +427,8 @@ a read of a counter in the cycle that it counts           returns the value befo
                                                           is free
 ``RING_READ`` written while a block is being started      the block waits or goes, by the old or the new value;
                                                           the order is free, and the ring never overflows
-``IDLE_TIMEOUT`` written while a port is idle             the new value applies from the next core cycle
+``IDLE_TIMEOUT`` written while a port is idle             the new value applies within three core cycles, before
+                                                          the access ends with ``reg_ack``
 ========================================================= ======================================================
 
 Throughput

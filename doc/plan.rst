@@ -184,10 +184,12 @@ an access.
 Scan
 ----
 
-There are 40 chains. Chains 0 to 31 run through the partitions, four in each
-(port N carries chains 4N to 4N + 3), and chains 32 to 39 run through the top.
+There are 48 chains. Chains 0 to 31 run through the partitions, four in each
+(port N carries chains 4N to 4N + 3), and chains 32 to 47 run through the top.
 Every chain stays under 1,500 flops, which bounds a pattern load to 15 us at
-100 MHz and allows up to 6,000 scan flops in a partition and 12,000 at the top.
+100 MHz and allows up to 6,000 scan flops in a partition and 24,000 at the top.
+The top's first synthesis gave about 19,500 flops, so it takes 16 chains of
+about 1,250.
 Chains are stitched by location inside one clock tree where possible. Where a
 chain passes from one tree to another (for example from ``rx_clk`` to the
 ``core_clk`` read side inside a partition), a lock-up latch gives the next flop
@@ -483,9 +485,12 @@ record's units, because the read bus has no back-pressure. ``pack_free_units``
 is a flop that counts every release pulse up to the previous cycle. Releases
 are at least 3 cycles apart, so the value the merge decides on already includes
 the last release. A block's 128 units return when its last beat has left the
-buffer, and a dropped duplicate returns its units at once. The packer commits
-to a pad record only in a cycle without a release pulse and counts it in the
-next value, so a release never finds the pad's units missing.
+buffer, and a dropped duplicate returns its units at once. Before a pad record
+the packer shows the merge no free space for four cycles. Every release granted
+before that arrives in the first two, and the pad is written only if none did,
+so a release and a pad never take space in the same cycle. Units returned in a
+cycle with a release or a pad are counted one cycle later, which keeps the next
+value to one sum that the release pulse only selects.
 
 The read bus runs east along the queue band from port 0 to the packer, with a
 register stage every two ports. Each queue delays the start of its read so that

@@ -127,18 +127,18 @@ its watchdog of simulated time expires.
    ========================== ======================================================== ===== ======
    plusargs                   checks                                                   us    s
    ========================== ======================================================== ===== ======
-   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    2.1
+   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    1.4
                               at its nominal period; ``line_rate_drops``; a 3 us
                               AXI hold, then ``release_cycles_per_kiloframe``; a
                               backlog on port 0 alone
-   ``+test=capture +seed=1``  random lengths 1 to 6,000 bytes, gaps, stalls, error     35    1.9
+   ``+test=capture +seed=1``  random lengths 1 to 6,000 bytes, gaps, stalls, error     37    1.3
                               frames, rules with offsets and masks, ``FILTER``,
                               ``SNAP`` (with clamps), frames starting in the same
                               cycle on two ports, a disabled port, random AXI
                               stalls, every counter; a carry of the count into
                               bit 56 in mid-traffic
-   ``+test=capture +seed=2``  the same with other random choices                       34    1.9
-   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  33    2.2
+   ``+test=capture +seed=2``  the same with other random choices                       37    1.8
+   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  33    2.1
                               8,600 and 9,000 bytes on port 0 against 64-byte line
                               rate; back-to-back 1,518 with the 586-cycle idle
                               timeout; 1,009-byte records across block ends
@@ -146,7 +146,7 @@ its watchdog of simulated time expires.
                               table index back to back, copies spread over idle
                               time, a copy held 5 us behind back-pressure,
                               ``DUP_DROP``, ``DUP_WINDOW`` 0
-   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   35    2.2
+   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   36    2.3
                               reset alone at 50 ns in traffic, the reset swept over
                               30 cycles around a frame's end and commit with frames
                               0 to 12 cycles after the release, committed frames
@@ -159,25 +159,29 @@ its watchdog of simulated time expires.
                               the first cycle after it; cfg reset in each of 16
                               cycles of an access, held and abandoned; all resets
                               together at 80 ns; four random reset mixes
-   ``+test=registers``        reset values, read and write, clamps, W1C, read-only     28    1.6
-                              and unlisted addresses, ``reg_addr[1:0]``, back-to-back
+   ``+test=registers``        reset values, read and write, clamps, W1C, read-only     33    1.3
+                              and unlisted addresses, ``RULE_VALUE`` of every rule of
+                              every port read back after later accesses to other
+                              registers of that port, ``reg_addr[1:0]``, back-to-back
                               and held requests, a port in reset, timeout, stale
                               and late acknowledge, no replay after a receive reset,
                               top registers in and after a core reset
-   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port       20    1.4
+   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port       20    0.9
                               order before a carry into bit 28 and ended after it,
                               port 0 idle; detuned receive clocks, a receive clock
                               stopped in mid-frame (``PORT_ALIVE``, others keep
                               flowing), the time base stopped (``TIME_STOPPED``)
-   ``+test=framing``          a frame without an end, sop inside a frame, 63 and 64    26    1.7
+   ``+test=framing``          a frame without an end, sop inside a frame, 63 and 64    43    2.7
                               idle cycles inside a frame, stray beats, every last-beat
-                              byte count, frames of 16,383, 16,384 and 20,000 bytes
-   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 36    2.0
+                              byte count, frames of 16,383, 16,384 and 20,000 bytes,
+                              then 16,384 or 20,000 bytes on each of the other ports,
+                              each followed by a 100-byte frame that must be captured
+   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 36    1.9
                               held, error responses, ``FLUSH_TIMEOUT`` (not before,
                               and after), ``RUN`` cleared, ``RING_BLOCKS`` of 1 and 2
    ========================== ======================================================== ===== ======
 
-The eleven runs took 21 s together on a machine shared with other jobs, and 20 s
+The eleven runs took 20 s together on a machine shared with other jobs, and 23 s
 in a second measurement.
 
 Throughput figures

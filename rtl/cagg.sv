@@ -122,8 +122,8 @@ module cagg (
 
   // scan
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
   // resets
@@ -745,7 +745,7 @@ module cagg (
   );
 
   // top scan chains are stitched later
-  assign scan_out[39:32] = '0;
+  assign scan_out[47:32] = '0;
 
   // merge
   cagg_merge u_merge (

@@ -1,8 +1,9 @@
 // AXI4 write master for the host ring. Words are fetched in order from the
 // packer's block buffers into a 4-beat write queue, read from the SRAM or
-// produced as zeros past a pad record. A burst address is issued once its
-// block holds data and the released records cover the block to its end, so a
-// burst never waits long for its data. At most two bursts are outstanding.
+// produced as zeros past a pad record, and move from there into the W output
+// register. A burst address is issued once its block holds data and the
+// released records cover the block to its end, so a burst never waits long for
+// its data. At most two bursts are outstanding.
 module cagg_axi_write (
   input  logic         clk,
   input  logic         rst_n,
@@ -59,6 +60,7 @@ module cagg_axi_write (
   logic         read2_zero_q;
   logic         read2_last_q;
   logic [2:0]   queue_count_q;
+  logic [2:0]   queue_held;
   logic [2:0]   queue_in_flight;
   logic         credit;
   logic         available;
@@ -68,7 +70,7 @@ module cagg_axi_write (
   logic         fetch;
   logic         last_word;
 
-  assign queue_in_flight = queue_count_q + {2'd0, read1_valid_q} + {2'd0, read2_valid_q};
+  assign queue_in_flight = queue_held + {2'd0, read1_valid_q} + {2'd0, read2_valid_q};
   assign credit          = (queue_in_flight < 3'(QUEUE_DEPTH));
   assign available       = (fetch_word_q != placed_units[8:1]);
   assign fill_limit      = fetch_word_q[6] ? fill_limit1 : fill_limit0;
@@ -103,70 +105,83 @@ module cagg_axi_write (
     fetch_done_word <= fetch_word_q[6:0];
   end
 
-  // Write queue; entry 0 drives the W channel
+  // Write queue, a ring of four words
   logic [255:0] queue_data_q [0:QUEUE_DEPTH-1];
   logic         queue_last_q [0:QUEUE_DEPTH-1];
+  logic [1:0]   queue_write_q;
+  logic [1:0]   queue_read_q;
   logic         land;
   logic [255:0] land_data;
   logic         land_last;
-  logic         beat;
-  logic [2:0]   queue_count_next;
-  logic [2:0]   address_count_q;
-  logic [2:0]   address_count_next;
-  logic [2:0]   data_count_q;
-  logic [2:0]   data_count_next;
 
   assign land      = read2_valid_q;
   assign land_data = read2_zero_q ? 256'd0 : fetch_data;
   assign land_last = read2_last_q;
-  assign beat      = axi_wvalid & axi_wready;
-
-  assign queue_count_next = queue_count_q + {2'd0, land} - {2'd0, beat};
-  assign data_count_next  = data_count_q + {2'd0, beat & axi_wlast};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (beat) begin
-        if (land && queue_count_q == 3'(i + 1)) begin
-          queue_data_q[i] <= land_data;
-        end else if (i < QUEUE_DEPTH - 1) begin
-          queue_data_q[i] <= queue_data_q[i + 1];
-        end
-      end else if (land && queue_count_q == 3'(i)) begin
+      if (land && queue_write_q == 2'(i)) begin
         queue_data_q[i] <= land_data;
+        queue_last_q[i] <= land_last;
+      end
+    end
+  end
+
+  // W output register
+  // axi_wready reaches only the output register, its valid flag, the read
+  // pointer and two flags through the take gate. The counts learn of a take a
+  // cycle later from those flags, so the words held are queue_count_q less
+  // taken_q, and the bursts moved up are taken_bursts_q plus taken_last_q. A
+  // beat moves up only once its burst address has been issued.
+  logic         head_ready;
+  logic         head_last;
+  logic         take_idle;
+  logic         take;
+  logic         taken_q;
+  logic         taken_last_q;
+  logic [2:0]   taken_bursts_q;
+  logic [2:0]   taken_bursts;
+  logic [2:0]   address_count_q;
+  logic [2:0]   address_count_next;
+
+  assign queue_held   = queue_count_q - {2'd0, taken_q};
+  assign taken_bursts = taken_bursts_q + {2'd0, taken_last_q};
+  assign head_ready   = (queue_held != 3'd0) & (address_count_next != taken_bursts);
+  assign head_last    = queue_last_q[queue_read_q];
+  assign take_idle    = head_ready & ~axi_wvalid;
+  assign take         = take_idle | (head_ready & axi_wready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_q  <= '0;
+      queue_read_q   <= '0;
+      queue_count_q  <= '0;
+      taken_q        <= 1'b0;
+      taken_last_q   <= 1'b0;
+      taken_bursts_q <= '0;
+      axi_wvalid     <= 1'b0;
+      axi_wlast      <= 1'b0;
+    end else begin
+      queue_write_q  <= queue_write_q + {1'b0, land};
+      queue_read_q   <= queue_read_q + {1'b0, take};
+      queue_count_q  <= queue_count_q + {2'd0, land} - {2'd0, taken_q};
+      taken_q        <= take;
+      taken_last_q   <= take & head_last;
+      taken_bursts_q <= taken_bursts;
+      if (!axi_wvalid || axi_wready) begin
+        axi_wvalid <= head_ready;
+      end
+      if (take) begin
+        axi_wlast <= head_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_last_q[i] <= 1'b0;
-      end
-      queue_count_q <= '0;
-      data_count_q  <= '0;
-      axi_wvalid    <= 1'b0;
-    end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (beat) begin
-          if (land && queue_count_q == 3'(i + 1)) begin
-            queue_last_q[i] <= land_last;
-          end else if (i < QUEUE_DEPTH - 1) begin
-            queue_last_q[i] <= queue_last_q[i + 1];
-          end
-        end else if (land && queue_count_q == 3'(i)) begin
-          queue_last_q[i] <= land_last;
-        end
-      end
-      queue_count_q <= queue_count_next;
-      data_count_q  <= data_count_next;
-      // A beat goes out only once its burst address has been issued
-      axi_wvalid    <= (queue_count_next != 3'd0) & (address_count_next != data_count_next);
+    if (take) begin
+      axi_wdata <= queue_data_q[queue_read_q];
     end
   end
-
-  assign axi_wdata = queue_data_q[0];
-  assign axi_wlast = queue_last_q[0];
 
   // Ring indices
   logic [19:0] address_index_q;
@@ -195,12 +210,16 @@ module cagg_axi_write (
     end
   end
 
-  // Burst address in two steps, low half first, to keep the carry chain short
+  // Burst address in two steps, low half first, to keep the carry chain short.
+  // The ring base does not change while blocks are written, so its upper half
+  // plus one is kept ready in a register.
   logic [21:0] address_low_q;
+  logic [31:0] base_high_plus_q;
 
   always_ff @(posedge clk) begin
-    address_low_q   <= {1'b0, ring_base[31:11]} + {1'b0, address_index_q};
-    block_address_q <= {ring_base[63:32] + {31'd0, address_low_q[21]}, address_low_q[20:0], ring_base[10:0]};
+    base_high_plus_q <= ring_base[63:32] + 32'd1;
+    address_low_q    <= {1'b0, ring_base[31:11]} + {1'b0, address_index_q};
+    block_address_q  <= {address_low_q[21] ? base_high_plus_q : ring_base[63:32], address_low_q[20:0], ring_base[10:0]};
   end
 
   // Burst addresses

@@ -109,9 +109,11 @@ module cagg_dedup (
     end
   end
 
+  // The first free entry takes min_key in every cycle, and a release only
+  // moves the count past it, so release_valid drives no more than the count.
   always_ff @(posedge clk) begin
     for (int i = 0; i < AGE_DEPTH; i++) begin
-      if (release_valid && (age_count_q - {4'd0, age_pop}) == 5'(i)) begin
+      if ((age_count_q - {4'd0, age_pop}) == 5'(i)) begin
         age_entry_q[i] <= min_key[24:8];
       end else if (age_pop && i < AGE_DEPTH - 1) begin
         age_entry_q[i] <= age_entry_q[i + 1];

@@ -31,20 +31,25 @@ module cagg_merge (
 
   localparam int PORTS = 8;
 
-  // a < b as a tree of (less, equal) pairs, six levels deep, so that the depth
-  // does not depend on how synthesis maps a subtractor
-  function automatic logic stamp_less(input logic [63:0] a, input logic [63:0] b);
-    logic [63:0] less;
-    logic [63:0] equal;
+  // a < b over 32 bits as a tree of (less, equal) pairs, five levels deep, so
+  // that the depth does not depend on how synthesis maps a subtractor
+  function automatic logic half_less(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
     less  = ~a & b;
     equal = ~(a ^ b);
-    for (int level = 0; level < 6; level++) begin
-      for (int k = 0; k < (32 >> level); k++) begin
+    for (int level = 0; level < 5; level++) begin
+      for (int k = 0; k < (16 >> level); k++) begin
         less[k]  = less[2*k+1] | (equal[2*k+1] & less[2*k]);
         equal[k] = equal[2*k+1] & equal[2*k];
       end
     end
     return less[0];
+  endfunction
+
+  // a < b over 64 bits, the two halves joined at the sixth level
+  function automatic logic stamp_less(input logic [63:0] a, input logic [63:0] b);
+    return half_less(a[63:32], b[63:32]) | ((a[63:32] == b[63:32]) & half_less(a[31:0], b[31:0]));
   endfunction
 
   // per-port state seen by the compare stages
@@ -84,7 +89,22 @@ module cagg_merge (
   logic        release_valid_q;
   logic [7:0]  release_units_q;
   logic [2:0]  release_port_q;
-  logic        release_late_q;
+  logic        late_upper_less_q;
+  logic        late_upper_equal_q;
+  logic        late_lower_less_q;
+
+  // idle limit, the timeout less one, registered next to the heartbeat
+  // monitors because the timeout comes from the register file across the die.
+  // It starts at the largest value, so no port times out before it is loaded.
+  logic [11:0] idle_limit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_limit_q <= 12'hFFF;
+    end else begin
+      idle_limit_q <= idle_timeout - 12'd1;
+    end
+  end
 
   // guard time, core_time - 16 held at zero near the origin
   // The decrement of bits 63:4 is split over two cycles in 8-bit groups, a
@@ -138,9 +158,15 @@ module cagg_merge (
     logic        pop;
 
     logic        alive_seen_q;
+    logic        heartbeat;
     logic [11:0] quiet_count_q;
-    logic        quiet;
+    logic        quiet_q;
     logic        advance;
+    logic        advance_q;
+    logic        behind_upper_less_q;
+    logic        behind_upper_equal_q;
+    logic        behind_lower_less_q;
+    logic        behind;
     logic        advance_due_q;
     logic [63:0] watermark_q;
     logic [63:0] watermark_next;
@@ -179,29 +205,37 @@ module cagg_merge (
     assign key_in    = key_valid[p];
 
     // heartbeat monitor
+    // The timeout compare is registered, so it is made against the timeout
+    // less one: quiet_q is high exactly while quiet_count_q >= the timeout.
+    assign heartbeat = port_alive[p] != alive_seen_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         alive_seen_q   <= 1'b0;
         quiet_count_q  <= '0;
+        quiet_q        <= 1'b0;
         alive_status_q <= 1'b0;
       end else begin
         alive_seen_q <= port_alive[p];
-        if (port_alive[p] != alive_seen_q) begin
+        if (heartbeat) begin
           quiet_count_q <= '0;
         end else if (quiet_count_q != 12'hFFF) begin
           quiet_count_q <= quiet_count_q + 12'd1;
         end
-        alive_status_q <= ~quiet;
+        quiet_q        <= ~heartbeat & (quiet_count_q >= idle_limit_q);
+        alive_status_q <= ~quiet_q;
       end
     end
 
-    assign quiet   = quiet_count_q >= idle_timeout;
-    assign advance = port_in_reset[p] | quiet;
+    assign advance = port_in_reset[p] | quiet_q;
 
     // watermark
-    // The idle advance is compared in one cycle and applied in the next, with
-    // the guard of that cycle, which is never smaller. A marker in the compare
-    // cycle cancels it, so the advance never lands below a newer marker.
+    // The idle advance is compared over two cycles, the halves first, and
+    // applied in the third with the guard of that cycle, which is never
+    // smaller. A marker in either compare cycle cancels it, so the advance
+    // never lands below a newer marker.
+    assign behind = behind_upper_less_q | (behind_upper_equal_q & behind_lower_less_q);
+
     always_comb begin
       if (mark_in) begin
         watermark_next = stamp_in;
@@ -215,11 +249,19 @@ module cagg_merge (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         watermark_q   <= '0;
+        advance_q     <= 1'b0;
         advance_due_q <= 1'b0;
       end else begin
         watermark_q   <= watermark_next;
-        advance_due_q <= advance & ~mark_in & stamp_less(watermark_q, guard_q);
+        advance_q     <= advance & ~mark_in;
+        advance_due_q <= advance_q & ~mark_in & behind;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      behind_upper_less_q  <= half_less(watermark_q[63:32], guard_q[63:32]);
+      behind_upper_equal_q <= watermark_q[63:32] == guard_q[63:32];
+      behind_lower_less_q  <= half_less(watermark_q[31:0], guard_q[31:0]);
     end
 
     // key window: head and two keys ahead
@@ -362,6 +404,8 @@ module cagg_merge (
   end
 
   // stage 3: release outputs, late flag, spacing
+  // The late compare is split at its sixth level: the halves are registered
+  // with the release and joined on the way out.
   always_comb begin
     grant_port = '0;
     for (int i = 0; i < PORTS; i++) begin
@@ -381,7 +425,9 @@ module cagg_merge (
       release_valid_q <= 1'b0;
       release_units_q <= '0;
       release_port_q  <= '0;
-      release_late_q  <= 1'b0;
+      late_upper_less_q  <= 1'b0;
+      late_upper_equal_q <= 1'b0;
+      late_lower_less_q  <= 1'b0;
     end else begin
       if (grant_any_q) begin
         spacing_q <= spacing_load;
@@ -393,7 +439,9 @@ module cagg_merge (
         last_stamp_q    <= min_key_q;
         release_units_q <= chosen_units_q;
         release_port_q  <= grant_port;
-        release_late_q  <= stamp_less(min_key_q, last_stamp_q);
+        late_upper_less_q  <= half_less(min_key_q[63:32], last_stamp_q[63:32]);
+        late_upper_equal_q <= min_key_q[63:32] == last_stamp_q[63:32];
+        late_lower_less_q  <= half_less(min_key_q[31:0], last_stamp_q[31:0]);
       end
     end
   end
@@ -402,9 +450,9 @@ module cagg_merge (
   assign release_valid = release_valid_q;
   assign release_units = release_units_q;
   assign release_port  = release_port_q;
-  assign release_late  = release_late_q;
+  assign release_late  = late_upper_less_q | (late_upper_equal_q & late_lower_less_q);
   assign released      = release_valid_q;
-  assign late          = release_valid_q & release_late_q;
+  assign late          = release_valid_q & release_late;
   assign min_key       = min_key_q;
 
   // The released port held a frame and no other port had a smaller key, ties

@@ -76,8 +76,11 @@ module cagg_packer (
     end
   end
 
+  // Every record word is written at the write pointer, and only a push moves
+  // the pointer on. A word that goes straight to the head leaves a copy in a
+  // free entry, and a full queue always pops in the cycle that it takes a word.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (record_valid) begin
       skid_data_q[skid_write_q]  <= record_data;
       skid_first_q[skid_write_q] <= record_first;
       skid_last_q[skid_write_q]  <= record_last;
@@ -156,12 +159,12 @@ module cagg_packer (
     end
   end
 
+  // The entry at the write pointer is free, since the queue never fills, so it
+  // is written in every cycle and only the pointer waits for a release.
   always_ff @(posedge clk) begin
-    if (release_valid) begin
-      release_units_q[release_write_q] <= release_units;
-      release_port_q[release_write_q]  <= release_port;
-      release_late_q[release_write_q]  <= release_late;
-    end
+    release_units_q[release_write_q] <= release_units;
+    release_port_q[release_write_q]  <= release_port;
+    release_late_q[release_write_q]  <= release_late;
   end
 
   // Packing state
@@ -171,10 +174,21 @@ module cagg_packer (
   logic [6:0]   remaining_q;
   logic         remaining_two_q;
 
-  // Flush decision, prepared a cycle ahead. The unit pointer cannot move in a
-  // quiet cycle, so the pad size taken from the previous cycle is exact.
+  // Flush decision
+  // A flush and a release must never meet in one cycle, since both take space.
+  // Once the block has been quiet for the flush timeout, the free count shown
+  // to the merge is held at zero for four cycles. Any release granted before
+  // that arrives in the first two, and if all is still quiet in the fourth,
+  // the flush goes out in the fifth cycle from a register. A quiet block
+  // receives no record words, so it is still quiet then, and the unit pointer
+  // has not moved, so the pad size taken from the previous cycle is exact.
   logic [15:0] idle_cycles_q;
-  logic        flush_ready_q;
+  logic        timed_out_q;
+  logic [1:0]  flush_wait_q;
+  logic [1:0]  flush_wait_next;
+  logic        flush_hold;
+  logic        flush_q;
+  logic        pad_fits_q;
   logic [7:0]  pad_units_q;
   logic [8:0]  free_q;
   logic        partial_block;
@@ -183,27 +197,44 @@ module cagg_packer (
   logic [7:0]  pad_units;
 
   assign partial_block = (unit_pointer_q[6:0] != 7'd0);
-  assign quiet         = (release_count_q == 5'd0) & ~release_valid & ~head_valid_q;
-  assign flush         = flush_ready_q & quiet;
+  assign quiet         = (release_count_q == 5'd0) & ~head_valid_q;
+  assign flush         = flush_q;
+  assign flush_hold    = (flush_wait_next != 2'd0) | (flush_wait_q == 2'd3);
   assign pad_units     = {1'b0, ~unit_pointer_q[6:0]} + 8'd1;
+
+  always_comb begin
+    if (!quiet || flush_q || flush_wait_q == 2'd3) begin
+      flush_wait_next = 2'd0;
+    end else if (flush_wait_q != 2'd0) begin
+      flush_wait_next = flush_wait_q + 2'd1;
+    end else if (partial_block && pad_fits_q && timed_out_q) begin
+      flush_wait_next = 2'd1;
+    end else begin
+      flush_wait_next = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles_q <= '0;
-      flush_ready_q <= 1'b0;
+      timed_out_q   <= 1'b0;
+      flush_wait_q  <= '0;
+      flush_q       <= 1'b0;
     end else begin
       if (!quiet || !partial_block) begin
         idle_cycles_q <= '0;
       end else if (idle_cycles_q != 16'hFFFF) begin
         idle_cycles_q <= idle_cycles_q + 16'd1;
       end
-      flush_ready_q <= quiet & partial_block & ~flush & (idle_cycles_q >= flush_timeout)
-                     & (free_q >= {1'b0, pad_units});
+      timed_out_q  <= quiet & partial_block & (idle_cycles_q >= flush_timeout);
+      flush_wait_q <= flush_wait_next;
+      flush_q      <= (flush_wait_q == 2'd3) & quiet;
     end
   end
 
   always_ff @(posedge clk) begin
     pad_units_q <= pad_units;
+    pad_fits_q  <= free_q >= {1'b0, pad_units};
   end
 
   // Emission from the head word
@@ -317,15 +348,29 @@ module cagg_packer (
   end
 
   // Space accounting: free units, and units released but not yet placed
+  // Returned units wait in returned_q through a release or flush cycle, which
+  // only takes space, so each next value is one sum of registers and
+  // release_valid just selects it. A release or flush never comes in two
+  // cycles in a row, so returned_q holds at most two cycles of returns.
   logic [8:0] pending_q;
   logic [1:0] placed_q;
   logic [7:0] dropped_q;
   logic [8:0] returned_q;
-  logic [8:0] release_take;
+  logic [8:0] returned_new;
+  logic [8:0] returned_kept;
+  logic [8:0] free_quiet;
+  logic [8:0] free_release;
   logic [8:0] free_next;
+  logic [8:0] pending_kept;
+  logic [8:0] pending_next;
 
-  assign release_take = release_valid ? {1'b0, release_units} : 9'd0;
-  assign free_next    = free_q + returned_q - release_take - (flush ? {1'b0, pad_units_q} : 9'd0);
+  assign returned_new  = {1'b0, dropped_q} + (fetch_done ? 9'd2 : 9'd0);
+  assign returned_kept = returned_q + returned_new;
+  assign free_quiet    = flush ? free_q - {1'b0, pad_units_q} : free_q + returned_q;
+  assign free_release  = free_q - {1'b0, release_units};
+  assign free_next     = release_valid ? free_release : free_quiet;
+  assign pending_kept  = pending_q - {7'd0, placed_q} - {1'b0, dropped_q};
+  assign pending_next  = release_valid ? pending_kept + {1'b0, release_units} : pending_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,11 +384,15 @@ module cagg_packer (
     end else begin
       placed_q   <= emit_units;
       dropped_q  <= (take_descriptor && drop) ? head_units : 8'd0;
-      returned_q <= {1'b0, dropped_q} + (fetch_done ? 9'd2 : 9'd0);
-      pending_q  <= pending_q + release_take - {7'd0, placed_q} - {1'b0, dropped_q};
+      returned_q <= (release_valid || flush) ? returned_kept : returned_new;
+      pending_q  <= pending_next;
       free_q     <= free_next;
-      // Hold the merge back while the release queue is nearly full
-      pack_free_units <= (release_count_q >= 5'(RELEASE_DEPTH - 2)) ? 9'd0 : free_next;
+      // Hold the merge back while the release queue is nearly full or a flush waits
+      if (release_count_q >= 5'(RELEASE_DEPTH - 2) || flush_hold) begin
+        pack_free_units <= 9'd0;
+      end else begin
+        pack_free_units <= free_next;
+      end
       committed_units <= unit_pointer_q + {2'b0, pending_q};
     end
   end
@@ -447,12 +496,14 @@ module cagg_packer (
     end
   end
 
-  // Queues never overflow, and release units match the descriptor
+  // Queues never overflow, the release queue never fills, a flush never meets
+  // a release, and release units match the descriptor
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(skid_push && !skid_pop && skid_count_q == 4'(SKID_DEPTH)));
       assert (!(verdict_push && !verdict_pop && verdict_count_q == 3'(VERDICT_DEPTH)));
-      assert (!(release_valid && !release_pop && release_count_q == 5'(RELEASE_DEPTH)));
+      assert (release_count_q != 5'(RELEASE_DEPTH));
+      assert (!(flush && (release_valid || !quiet)));
       assert (!(take_descriptor && head_units != {1'b0, descriptor_units} + 8'd1));
     end
   end

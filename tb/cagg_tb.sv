@@ -76,8 +76,8 @@ module cagg_tb;
   // time and scan
   logic [63:0] time_gray;
   logic scan_en;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [47:0] scan_in;
+  logic [47:0] scan_out;
 
   string test_name;
   cagg_tb_bench bench;
@@ -154,7 +154,7 @@ module cagg_tb;
     core_cycle++;
 
   // scan inputs are ignored in functional operation
-  always #97.3 scan_in = {8'($urandom()), $urandom()};
+  always #97.3 scan_in = {16'($urandom()), $urandom()};
 
   cagg dut (
     .rx0_clk(rx_clk[0]),

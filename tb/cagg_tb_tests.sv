@@ -1348,6 +1348,7 @@ package cagg_tb_tests;
       end
       write_register(ADDR_CTRL, 0);
       write_register(ADDR_RING_BLOCKS, 0);
+      rule_banks_kept();
 
       // clamps
       write_register(ADDR_IDLE_TIMEOUT, 100);
@@ -1516,6 +1517,19 @@ package cagg_tb_tests;
       note($sformatf("the longest register access took %0d cfg_clk cycles", longest_access));
     endtask
 
+    // A rule bank keeps its values while other registers of its port are written and read.
+    task automatic rule_banks_kept();
+      bit [31:0] snap;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int rule = 0; rule < RULES; rule++)
+          write_register(rule_address(p, rule, RULE_VALUE), $urandom());
+        void'(scoreboard.port_config[p].read(OFFSET_SNAP, snap));
+        write_register(port_address(p, OFFSET_SNAP), snap);
+        for (int rule = 0; rule < RULES; rule++)
+          expect_config(rule_address(p, rule, RULE_VALUE));
+      end
+    endtask
+
     task automatic clamp_either(bit [15:0] address, bit [31:0] value, bit [31:0] field_clamp, bit [31:0] value_clamp);
       bit [31:0] data;
       write_register(address, value);
@@ -1630,7 +1644,6 @@ package cagg_tb_tests;
 
     task automatic test_framing();
       cagg_tx tx;
-      cagg_window overflow[$];
       power_up();
       start_ring(random_base(), 64, 300);
 
@@ -1691,28 +1704,39 @@ package cagg_tb_tests;
       drain("framing cases");
 
       // frames of 16,383 bytes and more; the others may fill up meanwhile
+      over_length_frames('{0, 0, 0, 0, 16383, 16384, 20000, 0});
+      drain("over-length frames");
+
+      // the length limit of the other ports
+      over_length_frames('{16384, 20000, 16384, 20000, 0, 0, 0, 16384});
+      drain("over-length frames on the other ports");
+      check_counters();
+    endtask
+
+    // One long frame on each port with a nonzero length, then a short frame that must
+    // be received normally. The other ports send 64-byte frames and may find no room.
+    task automatic over_length_frames(int length[PORTS]);
+      cagg_tx tx;
+      cagg_window overflow[$];
       for (int p = 0; p < PORTS; p++)
-        if (p < 4 || p == 7)
+        if (length[p] == 0)
           overflow.push_back(scoreboard.open_window(WINDOW_OVERFLOW, p, $realtime));
-      for (int p = 0; p < 4; p++)
-        for (int i = 0; i < 20; i++) begin
-          tx = make_tx(p, 64);
-          tx.idle_before = 300;
+      for (int p = 0; p < PORTS; p++)
+        if (length[p] == 0) begin
+          for (int i = 0; i < 20; i++) begin
+            tx = make_tx(p, 64);
+            tx.idle_before = 300;
+            send(tx);
+          end
+        end else begin
+          send(make_tx(p, length[p]));
+          tx = make_tx(p, 100);
+          tx.idle_before = 20;
           send(tx);
         end
-      send(make_tx(4, 16383));
-      send(make_tx(5, 16384));
-      send(make_tx(6, 20000));
-      for (int p = 4; p < 7; p++) begin
-        tx = make_tx(p, 100);
-        tx.idle_before = 20;
-        send(tx);
-      end
       wait_sent();
       foreach (overflow[i])
         overflow[i].until_ns = $realtime;
-      drain("over-length frames");
-      check_counters();
     endtask
 
     task automatic test_ring();
