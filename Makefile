@@ -21,7 +21,9 @@ TOP_RESULTS = build/flow/cagg/results/asap7/cagg/base
 TOP_LOGS = build/flow/cagg/logs/asap7/cagg/base
 VIEWS = build/flow/cagg_port/views
 
-.PHONY: bench-mutants all synth-port place-port views-port synth-top place-top place \
+.PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port \
+  image-port-routed \
+  views-port synth-top place-top place \
   check-port check-top ci-flow early check-floorplan check-floorplan-port \
   check-floorplan-bad images \
   model bench ci clean-port clean-top
@@ -36,6 +38,27 @@ synth-port:
 
 place-port:
 	$(PORT_FLOW) place
+
+# Clock tree, routing and GDS, each from the stage database before it
+cts-port: place-port
+	$(PORT_FLOW) cts
+
+grt-port: cts-port
+	$(PORT_FLOW) grt
+
+route-port: grt-port
+	$(PORT_FLOW) route
+
+final-port: route-port
+	$(PORT_FLOW) finish
+
+# Picture of the routed partition for the documents
+image-port-routed: final-port
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(PORT_RESULTS)/6_final.odb \
+	  IMAGE=doc/images/cagg_port_routed.png WIDTH=300 \
+	  openroad -no_init -no_splash -exit -threads 1 flow/save_routed_image.tcl > /dev/null
+	convert doc/images/cagg_port_routed.png -colors 32 PNG8:doc/images/cagg_port_routed.png
 
 # Constraints, macros and supplies of the placed partition in both modes,
 # and its timing summary
@@ -52,15 +75,21 @@ check-port: place-port
 	  CHECK_SDC=$(CURDIR)/constraints/cagg_port.func.sdc > /dev/null
 	sed -n '/=== summary/,/=== worst/p' $(PORT_LOGS)/report_func.log
 
-# Abstract of the placed partition for the top: LEF and one Liberty view a
-# corner, each written in a session of its own.
-views-port: place-port
+# Abstract of the partition for the top: LEF and one Liberty view a corner,
+# each written in a session of its own. VIEW_SOURCE names the stage database,
+# the routed one unless given.
+VIEW_SOURCE ?= 6_final
+views-port:
+	$(MAKE) $(if $(filter 3_%,$(VIEW_SOURCE)),place-port,final-port)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SOURCE=3_place \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SOURCE=$(VIEW_SOURCE) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# CI stops at placement, so its views come from the placed partition.
+early: VIEW_SOURCE = 3_place
 
 clean-port:
 	rm -rf build/flow/cagg_port
@@ -98,7 +127,7 @@ ci-flow:
 	rm -rf build/flow/cagg_port
 	$(MAKE) check-port
 
-early: place-port synth-top
+early: views-port synth-top
 	$(SIGNOFF) run signoff/cagg_port.toml --early $(PORT_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/cagg.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
@@ -114,15 +143,16 @@ check-floorplan-bad:
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	@echo "floorplan check failed on the 70% settings, as it must"
 
-# Placement pictures for the documents
+# Placement pictures for the documents, small enough to commit
 images:
 	mkdir -p doc/images
-	for level in cagg_port cagg; do \
+	for entry in cagg_port:300 cagg:900; do \
+	  level=$${entry%%:*}; width=$${entry##*:}; \
 	  CHECK_ODB=build/flow/$$level/results/asap7/$$level/base/3_place.odb \
 	    BOXES=build/flow/$$level/placed_boxes.txt \
 	    openroad -no_init -no_splash -exit -threads 1 flow/save_image.tcl > /dev/null && \
 	  klayout -b -r flow/draw_image.py -rd BOXES=build/flow/$$level/placed_boxes.txt \
-	    -rd IMAGE=doc/images/$${level}_placed.png -rd WIDTH=800 || exit 1; \
+	    -rd IMAGE=doc/images/$${level}_placed.png -rd WIDTH=$$width || exit 1; \
 	done
 
 model:
@@ -138,3 +168,147 @@ bench-mutants:
 
 # CI places only the partition; the top is checked by check-floorplan.
 ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad
+
+.PHONY: four-state four-state-bad scan-shift-port scan-shift-bad
+
+# Four-state reset runs in Icarus
+four-state:
+	scripts/four_state.sh cagg_port
+	scripts/four_state.sh cagg
+
+# Each run must fail with one reset left unasserted.
+four-state-bad:
+	scripts/four_state.sh cagg tests/cases/four_state_cagg_cfg_reset_unasserted.args; test $$? -eq 1
+	scripts/four_state.sh cagg_port tests/cases/four_state_cagg_port_rx_reset_unasserted.args; test $$? -eq 1
+	@echo "four-state runs failed with a reset left unasserted, as they must"
+
+# Scan shift through every chain of the placed partition. The flow is not
+# rerun here; the database and the stitch log can be given as copies.
+SCAN_PORT_ODB ?= $(PORT_RESULTS)/3_place.odb
+SCAN_PORT_LOG ?= $(PORT_LOGS)/3_3_place_gp.log
+
+scan-shift-port:
+	scripts/scan_shift.sh cagg_port $(SCAN_PORT_ODB) $(SCAN_PORT_LOG)
+
+# The shift must fail with two chains crossed in the netlist.
+scan-shift-bad:
+	scripts/scan_shift.sh cagg_port $(SCAN_PORT_ODB) $(SCAN_PORT_LOG) \
+	  tests/cases/scan_shift_swap_link.tcl; test $$? -eq 1
+	@echo "scan shift failed with two chains crossed, as it must"
+
+# Physical reports
+# Each session keeps its log in REPORTS and shows its report and any error.
+# They read the routed databases unless PORT_ODB, TOP_ODB or PORT_CTS_ODB
+# names another stage. With PORT_SPEF or TOP_SPEF left empty, the clock report
+# estimates parasitics from placement.
+REPORTS ?= build/reports
+PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
+PORT_CTS_ODB ?= $(PORT_RESULTS)/4_cts.odb
+PORT_PLACED_ODB ?= $(PORT_RESULTS)/3_place.odb
+PORT_SPEF ?= $(PORT_RESULTS)/6_final.spef
+PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
+TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
+REPORT_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 1
+REPORT_STA = FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit
+REPORT_SHOW = awk '/^=== /{shown = 1} (shown && !/^Warning|^\[WARNING/) || /^Error|^\[ERROR/'
+
+.PHONY: report-cells-port report-cells-top report-cells-bad \
+  report-clocks-port report-clocks-top report-clocks-bad \
+  report-floorplan-port report-floorplan-top report-floorplan-bad \
+  flat-timing flat-timing-port flat-timing-placed flat-timing-bad reports
+
+reports: report-cells-port report-clocks-port report-floorplan-port flat-timing-port \
+  report-cells-top report-clocks-top report-floorplan-top flat-timing
+
+report-cells-port report-cells-top: report-cells-%:
+	@mkdir -p $(REPORTS)
+	@level=$(if $(filter port,$*),cagg_port,cagg); \
+	LEVEL=$$level CHECK_ODB=$(if $(filter port,$*),$(PORT_ODB),$(TOP_ODB)) \
+	  $(REPORT_OPENROAD) scripts/report_cells.tcl > $(REPORTS)/cells_$$level.log 2>&1; \
+	status=$$?; $(REPORT_SHOW) $(REPORTS)/cells_$$level.log; exit $$status
+
+# One corner a session, and every corner runs before the target fails.
+report-clocks-port report-clocks-top: report-clocks-%:
+	@mkdir -p $(REPORTS)
+	@level=$(if $(filter port,$*),cagg_port,cagg); failed=0; \
+	for corner in SS TT FF; do \
+	  LEVEL=$$level CORNER=$$corner VIEWS=$(CURDIR)/$(VIEWS) \
+	    CHECK_ODB=$(if $(filter port,$*),$(PORT_ODB),$(TOP_ODB)) \
+	    SPEF=$(if $(filter port,$*),$(PORT_SPEF),$(TOP_SPEF)) \
+	    $(REPORT_OPENROAD) scripts/report_clocks.tcl > $(REPORTS)/clocks_$${level}_$$corner.log 2>&1 || failed=1; \
+	  $(REPORT_SHOW) $(REPORTS)/clocks_$${level}_$$corner.log; \
+	done; exit $$failed
+
+report-floorplan-port report-floorplan-top: report-floorplan-%:
+	@mkdir -p $(REPORTS)
+	@level=$(if $(filter port,$*),cagg_port,cagg); \
+	LEVEL=$$level CHECK_ODB=$(if $(filter port,$*),$(PORT_ODB),$(TOP_ODB)) \
+	  $(REPORT_OPENROAD) scripts/report_floorplan.tcl > $(REPORTS)/floorplan_$$level.log 2>&1; \
+	status=$$?; $(REPORT_SHOW) $(REPORTS)/floorplan_$$level.log; exit $$status
+
+# Both modes at every corner, one session each
+FLAT_RUN = failed=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(REPORTS)/flat_$${FLAT_LEVEL}_$${mode}_$$corner.log; \
+	  LEVEL=$$FLAT_LEVEL MODE=$$mode CORNER=$$corner \
+	    $(REPORT_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  $(REPORT_SHOW) $$log; \
+	done; done; exit $$failed
+
+flat-timing:
+	@mkdir -p $(REPORTS)
+	@export FLAT_LEVEL=cagg TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	  PORT_NETLIST=$(PORT_NETLIST) PORT_SPEF=$(PORT_SPEF); $(FLAT_RUN)
+
+flat-timing-port:
+	@mkdir -p $(REPORTS)
+	@export FLAT_LEVEL=cagg_port PORT_NETLIST=$(PORT_NETLIST) PORT_SPEF=$(PORT_SPEF); $(FLAT_RUN)
+
+# Before routing: netlists and estimated parasitics of the partition after
+# its tree and of the placed top
+flat-timing-placed:
+	@mkdir -p $(REPORTS)
+	CHECK_ODB=$(PORT_CTS_ODB) NETLIST=$(REPORTS)/cagg_port_placed.v \
+	  SPEF=$(REPORTS)/cagg_port_placed.spef $(REPORT_OPENROAD) scripts/write_placed_parasitics.tcl \
+	  > $(REPORTS)/placed_parasitics_cagg_port.log 2>&1 || { tail -5 $(REPORTS)/placed_parasitics_cagg_port.log; exit 1; }
+	CHECK_ODB=$(TOP_PLACED_ODB) NETLIST=$(REPORTS)/cagg_placed.v \
+	  SPEF=$(REPORTS)/cagg_placed.spef VIEWS=$(CURDIR)/$(VIEWS) $(REPORT_OPENROAD) scripts/write_placed_parasitics.tcl \
+	  > $(REPORTS)/placed_parasitics_cagg.log 2>&1 || { tail -5 $(REPORTS)/placed_parasitics_cagg.log; exit 1; }
+	@export FLAT_LEVEL=cagg TOP_NETLIST=$(REPORTS)/cagg_placed.v TOP_SPEF=$(REPORTS)/cagg_placed.spef \
+	  PORT_NETLIST=$(REPORTS)/cagg_port_placed.v PORT_SPEF=$(REPORTS)/cagg_port_placed.spef; $(FLAT_RUN)
+
+# Failing cases: each report must stop on its bad input, for the reason given.
+REPORT_BAD = $(REPORT_SHOW) $(REPORTS)/$@.log; \
+	if [ $$status -eq 0 ]; then echo "$@: the report passed on a bad input"; exit 1; fi; \
+	grep -q "$$expected" $(REPORTS)/$@.log || { echo "$@: failed, but not with '$$expected'"; exit 1; }; \
+	echo "$@: failed as it must"
+
+report-cells-bad:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg_port CHECK_ODB=$(PORT_PLACED_ODB) REPORT_SETTINGS=tests/cases/cells_slvt_1pct.tcl \
+	  $(REPORT_OPENROAD) scripts/report_cells.tcl > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="MISS SLVT share"; $(REPORT_BAD)
+
+report-clocks-bad:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg_port CORNER=SS CHECK_ODB=$(PORT_CTS_ODB) REPORT_SETTINGS=tests/cases/clocks_rx_skew_5ps.tcl \
+	  $(REPORT_OPENROAD) scripts/report_clocks.tcl > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="MISS rx_clk skew"; $(REPORT_BAD)
+
+report-floorplan-bad:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg_port CHECK_ODB=$(PORT_PLACED_ODB) REPORT_SETTINGS=tests/cases/floorplan_utilization_40.tcl \
+	  $(REPORT_OPENROAD) scripts/report_floorplan.tcl > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="FAIL cagg_port: utilization"; $(REPORT_BAD)
+
+# The synthesized netlists serve, since the check stops before parasitics.
+flat-timing-bad:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg MODE=func CORNER=SS TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v TOP_SPEF=$(TOP_SPEF) \
+	  PORT_NETLIST=$(PORT_RESULTS)/1_2_yosys.v PORT_SPEF=$(PORT_SPEF) \
+	  REPORT_SETTINGS=tests/cases/flat_timing_nine_ports.tcl \
+	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="has no partition u_port8"; $(REPORT_BAD)

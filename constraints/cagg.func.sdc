@@ -133,3 +133,23 @@ for {set port 0} {$port < 8} {incr port} {
   set_max_delay -ignore_clock_latency -from [get_clocks rx${port}_clk] -to [get_clocks cfg_clk] 2560.0
   set_false_path -hold -from [get_clocks rx${port}_clk] -to [get_clocks cfg_clk]
 }
+
+# Scan chain crossings
+# The top's eight chains run through the trees in the order cfg_clk,
+# core_clk, rx0_clk to rx7_clk, ts_clk. At each change a lock-up latch on the
+# launching clock drives the first SI of the next tree, and these latches are
+# the only paths between the pairs below. They matter only in shift, where all
+# trees carry scan_clk, so here they take the bound of the faster clock and no
+# hold check. cfg_clk to core_clk is bounded above. The latches exist only once
+# the chains are stitched after placement, and so do these exceptions.
+if {[llength [get_cells -quiet {scan_lockup_*}]]} {
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx0_clk] 853.333
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx0_clk]
+  for {set port 0} {$port < 7} {incr port} {
+    set next [expr {$port + 1}]
+    set_max_delay -ignore_clock_latency -from [get_clocks rx${port}_clk] -to [get_clocks rx${next}_clk] 2560.0
+    set_false_path -hold -from [get_clocks rx${port}_clk] -to [get_clocks rx${next}_clk]
+  }
+  set_max_delay -ignore_clock_latency -from [get_clocks rx7_clk] -to [get_clocks ts_clk] 2560.0
+  set_false_path -hold -from [get_clocks rx7_clk] -to [get_clocks ts_clk]
+}

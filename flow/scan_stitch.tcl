@@ -42,9 +42,20 @@ proc scan_output_pin {inst} {
 }
 
 # The clock port at the root of a register's tree, through buffers,
-# inverters and clock gates
+# inverters and clock gates. Roots are kept by clock net, since a net's
+# driver search walks all of its sinks.
 proc scan_clock_root {inst} {
+  global scan_roots
   set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  set key [$net getName]
+  if {![dict exists $scan_roots $key]} {
+    dict set scan_roots $key [scan_net_root $net]
+  }
+  return [dict get $scan_roots $key]
+}
+
+proc scan_net_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     lassign [scan_driver $net] kind driver
     if {$kind eq ""} { return "" }
@@ -239,5 +250,6 @@ proc scan_stitch {} {
   }
 }
 
+set ::scan_roots [dict create]
 scan_stitch
 global_connect

@@ -5,6 +5,7 @@
 # cells, which write_timing_model would otherwise count into every arc.
 
 set view_corner $::env(VIEW_CORNER)
+set view_source $::env(VIEW_SOURCE)
 set ::env(CORNERS) $view_corner
 set ::env(FLOW_NO_DRIVERS) 1
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
@@ -12,13 +13,26 @@ unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+read_db $::env(RESULTS_DIR)/$view_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics by stage: placement estimates before routing, extraction after
+set built [regexp {^[456]_} $view_source]
+set routed [regexp {^[56]_} $view_source]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
-if {[string match 4_* $::env(VIEW_SOURCE)] || [string match 5_* $::env(VIEW_SOURCE)]} {
+if {$built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)

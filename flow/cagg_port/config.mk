@@ -38,3 +38,12 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # Placement
 export PLACE_DENSITY = 0.70
+
+# Clock tree
+# The register files' clock pins are tapped 50 ps ahead of the flops that
+# drive them, and each tree is lengthened at its port to the insertion that
+# the neighbouring blocks' trees are built to. core_clk is the partition's
+# share of the top's 600 ps.
+export CTS_EARLY_MACROS = fakeregfile_128x64
+export CTS_EARLY_TAP_PS = 50
+export CLOCK_INSERTION_PS = rx_clk 350 core_clk 270

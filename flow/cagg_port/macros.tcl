@@ -61,6 +61,22 @@ set middle [expr {([$core xMin] + [$core xMax]) / 2 / $site_width * $site_width}
 set top [expr {([$core yMax] - round($port_macro_north_gap * $dbu)) / $track_pitch * $track_pitch}]
 set bottom [expr {$top - $height}]
 
+# The pins are on the M4 tracks of the unflipped macro. Both orientations
+# flip it in y, which puts every pin half a track off and out of the
+# router's reach, so the pair is lowered onto the track grid.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set tracks [$grid getGridY]
+set m4_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    break
+  }
+}
+set flipped_y [expr {$bottom + $height - $pin_y}]
+set bottom [expr {$bottom - ($flipped_y - [lindex $tracks 0]) % $m4_pitch}]
+
 foreach inst $files side {west east} x [list [expr {$middle - $width}] $middle] {
   place_macro -macro_name [$inst getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$bottom / double($dbu)}]] \
