@@ -167,7 +167,9 @@ bench-mutants:
 	$(SIGNOFF) run signoff/cagg.toml --only lock,design,bench,mutants --out build/signoff/ci
 
 # CI places only the partition; the top is checked by check-floorplan.
-ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad
+ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad \
+  four-state four-state-bad scan-shift-port scan-shift-bad \
+  report-cells-bad report-floorplan-bad flat-timing-bad
 
 .PHONY: four-state four-state-bad scan-shift-port scan-shift-bad
 

@@ -252,6 +252,9 @@ proc open_level {path} {
   return 1
 }
 
+# report_floorplan.tcl takes the procedures and the plan from here.
+if {[info exists ::floorplan_procedures_only]} return
+
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "cagg_port"}]
 
 # Partition
