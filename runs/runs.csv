@@ -4,3 +4,9 @@ cagg_port-02,cagg_port,3_place,+15.0,0,-14.4,not read,not run,4502
 cagg_port-03,cagg_port,3_place,+50.6,0,-14.1,6.2% tiles,not run,4502
 cagg_port-04,cagg_port,3_place,+58.6,0,-7.5,not read,not run,3737
 cagg-01,cagg,3_place,-116.3,-76217,-13.9,1.7% tiles,not run,116631
+cagg_port-05,cagg_port,3_place,+58.6,0,-7.5,not read,not run,3737
+cagg-02,cagg,3_place,-495.8,-104127,-13.8,2.45% tiles,not run,103178
+cagg-03,cagg,3_place,-860.4,-527860,-14.0,4.6% tiles,not run,103241
+cagg_port-06a,cagg_port,5_1_grt,+0.27,0,+14.4,0 (30.2% usage),detailed route stopped (DRT-0255),3890
+cagg_port-06b,cagg_port,6_final,+25.4,0,-7.9,0 (30.5% usage),0,3975
+cagg-04,cagg,3_place,-145.2,-16876,-13.8,4.30% tiles,not run,103466

@@ -22,16 +22,24 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS) fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/cagg_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/cagg_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/cagg_port_typical.lib
 
 # Floorplan (see flow/cagg/plan.tcl)
-export DIE_AREA = 0 0 616.464 308.88
-export CORE_AREA = 1.08 1.08 615.384 307.8
+export DIE_AREA = 0 0 559.872 280.8
+export CORE_AREA = 1.08 1.08 558.792 279.72
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_LEVEL_DIR)/regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/detail_place.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# The AXI register bank crowds its pins, and the detailed placer's stock reach
+# of 500 sites and 100 rows left four of its flops unplaced (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+export POST_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/post_detail_place.tcl

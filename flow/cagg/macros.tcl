@@ -75,7 +75,8 @@ set height [expr {[[$table getMaster] getHeight] / double($dbu)}]
 put $table [expr {$core_east - $width - 0.054}] [expr {$core_top - 8.64 - $height}] $top_orient(table)
 
 # Block buffers low in the east column, near the AXI pins, with a 12 um
-# channel between their pin edges
+# channel between their pin edges. They stand 17.28 um up, so that the AXI
+# register bank has a strip of about 15 um along its pins below them.
 set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [instances_of fakeram7_64x256]]
 if {[llength $buffers] != 2} {
@@ -83,5 +84,5 @@ if {[llength $buffers] != 2} {
 }
 set width [expr {[[[lindex $buffers 0] getMaster] getWidth] / double($dbu)}]
 set column_west [expr {$die_width - $top_east_column}]
-put [lindex $buffers 0] [expr {$column_west + 4.32}] 8.64 $top_orient(buffer_west)
-put [lindex $buffers 1] [expr {$column_west + 4.32 + $width + 12.0}] 8.64 $top_orient(buffer_east)
+put [lindex $buffers 0] [expr {$column_west + 4.32}] 17.28 $top_orient(buffer_west)
+put [lindex $buffers 1] [expr {$column_west + 4.32 + $width + 12.0}] 17.28 $top_orient(buffer_east)

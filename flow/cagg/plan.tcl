@@ -7,17 +7,23 @@ global top_top_layer top_scan_chains
 
 source [file join [file dirname [info script]] .. cagg_port plan.tcl]
 
+# Partition size, from the partition's own settings
+set settings [open [file join [file dirname [info script]] .. cagg_port config.mk]]
+regexp -line {^export DIE_AREA = 0 0 (\S+) (\S+)$} [read $settings] -> width height
+close $settings
+set top_partition_size [list $width $height]
+
 # Outline, in um
-# Eight partitions of 55.728 x 162 um stand in a row with 8.208 um channels,
-# one more channel on each side of the row, and a 96.768 um east column: 616.464
-# um wide, and 308.88 um high for about 2:1. All steps are multiples of
-# 0.432 um across and 2.16 um up, so partitions and macros land on track.
-set top_die {0 0 616.464 308.88}
-set top_core {1.08 1.08 615.384 307.8}
-set top_partition_size {55.728 162.0}
+# Eight partitions of 45.36 x 162 um stand in a row with 8.208 um channels,
+# one more channel on each side of the row, and a 123.12 um east column for
+# the merge, duplicate check, packer and AXI master: 559.872 um wide, and
+# 280.8 um high for about 2:1. All steps are multiples of 0.432 um across and
+# 2.16 um up, so partitions and macros land on track.
+set top_die {0 0 559.872 280.8}
+set top_core {1.08 1.08 558.792 279.72}
 set top_channel 8.208
 set top_partition_y 6.48
-set top_east_column 96.768
+set top_east_column 123.12
 
 # West edge of partition N
 proc top_partition_x {port} {
@@ -71,4 +77,4 @@ set top_orient(buffer_east) R0
 set top_ratio 2.0
 set top_max_channel 12.0
 set top_top_layer M7
-set top_scan_chains 8
+set top_scan_chains 16

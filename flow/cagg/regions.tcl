@@ -1,0 +1,125 @@
+# cagg region: the merge, duplicate check, packer and AXI master in the east column
+
+source $::env(FLOW_LEVEL_DIR)/plan.tcl
+
+# The release and duplicate loops close in three core cycles only if their
+# logic stays together. Left free, the placer pulls the merge to the middle of
+# the queue band, toward all eight queues, and stretches the release compare
+# over 360 um. The region is inclusive: its members must stay inside, and
+# the buffers that repair and the clock tree add later may join them, while
+# global placement keeps other cells out by density.
+#
+# Only registers keep their module's name after flat synthesis. The gates
+# are shared out by distance: a breadth-first walk from all named registers at
+# once (over nets of at most 64 pins, clocks aside) gives each gate the side
+# that reaches it first, and a gate that both sides reach in the same step
+# stays free.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [lindex $top_die 2]
+set west [expr {round(($die_width - $top_east_column + 2.16) * $dbu)}]
+set core [$block getCoreArea]
+
+# The region's boxes leave out the macros of the column (with a row halo),
+# so that global placement finds no room under them.
+proc free_boxes {x0 y0 x1 y1 blocked} {
+  set cuts [list $y0 $y1]
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    foreach y [list $by0 $by1] {
+      if {$y > $y0 && $y < $y1} { lappend cuts $y }
+    }
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set boxes {}
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    set start $x0
+    foreach box [lsort -integer -index 0 $blocked] {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 <= $low || $by0 >= $high || $bx1 <= $start || $bx0 >= $x1} continue
+      if {$bx0 > $start} { lappend boxes [list $start $low $bx0 $high] }
+      set start [expr {max($start, $bx1)}]
+    }
+    if {$start < $x1} { lappend boxes [list $start $low $x1 $high] }
+  }
+  return $boxes
+}
+
+set halo [expr {round(1.08 * $dbu)}]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $west} continue
+  lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+set region [odb::dbRegion_create $block east_column]
+$region setRegionType INCLUSIVE
+foreach box [free_boxes $west [$core yMin] [$core xMax] [$core yMax] $blocked] {
+  odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region east_column]
+
+# Labels: 1 for the region, 0 for elsewhere, -1 for shared logic
+set label [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^u_(merge|dedup|packer|axi)[./]} $name]} {
+    dict set label $name 1
+    lappend front $inst
+  } elseif {[regexp {^u_} $name]} {
+    dict set label $name 0
+    lappend front $inst
+  }
+}
+
+proc region_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 64} continue
+    foreach pin $pins {
+      set other [$pin getInst]
+      if {$other ne $inst} { lappend found $other }
+    }
+  }
+  return $found
+}
+
+while {[llength $front]} {
+  set reached [dict create]
+  foreach inst $front {
+    set side [dict get $label [$inst getName]]
+    if {$side < 0} continue
+    foreach other [region_neighbours $inst] {
+      set name [$other getName]
+      if {[dict exists $label $name] || [$other isBlock]} continue
+      if {[dict exists $reached $name] && [dict get $reached $name] != $side} {
+        dict set reached $name -1
+      } else {
+        dict set reached $name $side
+      }
+    }
+  }
+  set front {}
+  dict for {name side} $reached {
+    dict set label $name $side
+    lappend front [$block findInst $name]
+  }
+}
+
+set members 0
+dict for {name side} $label {
+  if {$side == 1} {
+    $group addInst [$block findInst $name]
+    incr members
+  }
+}
+utl::report "Region east_column: $members cells of the merge, duplicate check, packer and AXI master"
