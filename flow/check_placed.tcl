@@ -59,10 +59,18 @@ foreach problem $problems {
   if {$shift && [string match "*unconstrained endpoints*" $message]} {
     set left {}
     foreach name $objects {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-      set cause_gate [expr {$inst ne "NULL" && [behind_clock_gate $inst]}]
+      # An endpoint is a register pin or an output port, such as a
+      # scan_out whose chain ends on a gated register.
+      set endpoint [get_pins -quiet $name]
+      set cause_gate 0
+      if {[llength $endpoint]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        set cause_gate [expr {$inst ne "NULL" && [behind_clock_gate $inst]}]
+      } else {
+        set endpoint [get_ports $name]
+      }
       if {!$cause_gate} {
-        set starts [get_fanin -to [get_pins $name] -startpoints_only -flat -only_cells]
+        set starts [get_fanin -to $endpoint -startpoints_only -flat -only_cells]
         set cause_gate [llength $starts]
         foreach start $starts {
           set start_inst [sta::sta_to_db_inst $start]
