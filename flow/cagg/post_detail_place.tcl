@@ -8,14 +8,17 @@ source $::env(FLOW_PROJECT)/flow/post_detail_place.tcl
 # ideal clocks, so that placed timing shows what remains and the tree starts
 # from it.
 #
-# The repair holds scan_en at 0, as sign-off does in func. Left free, the scan
-# inputs at each change of tree are timed at the core period, which they never
-# see since shift runs at 100 MHz, and the repair stalled on them at -320 ps
-# while the functional paths kept their weak buffers.
-set_case_analysis 0 [get_ports scan_en]
+# The stage reads the SDC that the floorplan wrote, from before the chains
+# and their lock-up latches existed, and with scan_en free. The repair reads
+# the committed SDC again as sign-off does in func: scan_en at 0 and the
+# lock-up crossings bounded. Without that it stalled at -320 ps on scan
+# inputs between trees, which only shift times at 100 MHz.
+set scan_en_free $::env(FLOW_SCAN_EN_FREE)
+unset ::env(FLOW_SCAN_EN_FREE)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
-unset_case_analysis [get_ports scan_en]
+set ::env(FLOW_SCAN_EN_FREE) $scan_en_free
 detailed_placement
 check_placement -verbose
 global_connect
