@@ -43,9 +43,16 @@ def parse_netlist(path, top):
             for name in rest:
                 if name != ",":
                     ports[identifier(name)] = (keyword, width)
-        elif keyword in ("wire", "assign", "supply0", "supply1"):
-            if keyword == "assign":
-                sys.exit(f"assign statements are not handled: {' '.join(statement)}")
+        elif keyword == "assign":
+            # A one-bit assign joins two nets, as a buffer would.
+            equal = statement.index("=")
+            left = expand(statement[1:equal], ports)
+            right = expand(statement[equal + 1:], ports)
+            if len(left) != 1 or len(right) != 1:
+                sys.exit(f"assign statements of more than one bit are not handled: {' '.join(statement)}")
+            instances.append(("assign", f"assign_{len(instances)}", {"A": right, "Y": left}))
+        elif keyword in ("wire", "supply0", "supply1"):
+            pass
         else:
             instances.append((identifier(statement[0]), identifier(statement[1]), parse_pins(statement[2:], ports)))
     return ports, instances
@@ -116,7 +123,7 @@ def is_latch(cell):
 
 
 def is_buffer(cell):
-    return re.match(r"(BUF|HB)", cell) is not None
+    return re.match(r"(BUF|HB|assign$)", cell) is not None
 
 
 def is_inverter(cell):
