@@ -1,7 +1,7 @@
 // AXI4 write master for the host ring. Words are fetched in order from the
 // packer's block buffers into a 4-beat write queue, read from the SRAM or
-// produced as zeros past a pad record, and move from there into the W output
-// register. A burst address is issued once its block holds data and the
+// produced as zeros past a pad record, and move from there into two W data
+// registers taken in turn. A burst address is issued once its block holds data and the
 // released records cover the block to its end, so a burst never waits long for
 // its data. At most two bursts are outstanding.
 module cagg_axi_write (
@@ -118,25 +118,54 @@ module cagg_axi_write (
   assign land_data = read2_zero_q ? 256'd0 : fetch_data;
   assign land_last = read2_last_q;
 
+  // The queue entry write enables are decoded a cycle ahead, with one copy per
+  // 64-bit slice to keep the fanout of each low. Yosys still merges the equal
+  // copies with the slang front end, so until the flow keeps them apart the
+  // netlist has one register and the placer's buffers carry the fanout.
+  (* keep *) logic [QUEUE_DEPTH-1:0] queue_enable_q [0:3];
+  logic [1:0] queue_write_next;
+
+  assign queue_write_next = queue_write_q + {1'b0, land};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_enable_q[k][i] <= read1_valid_q & (queue_write_next == 2'(i));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (land && queue_write_q == 2'(i)) begin
-        queue_data_q[i] <= land_data;
+      for (int k = 0; k < 4; k++) begin
+        if (queue_enable_q[k][i]) begin
+          queue_data_q[i][64*k +: 64] <= land_data[64*k +: 64];
+        end
+      end
+      if (queue_enable_q[0][i]) begin
         queue_last_q[i] <= land_last;
       end
     end
   end
 
-  // W output register
-  // axi_wready reaches only the output register, its valid flag, the read
-  // pointer and two flags through the take gate. The counts learn of a take a
-  // cycle later from those flags, so the words held are queue_count_q less
-  // taken_q, and the bursts moved up are taken_bursts_q plus taken_last_q. A
-  // beat moves up only once its burst address has been issued.
+  // W data registers
+  // Two registers hold the next beats and are taken in turn, and a registered
+  // select drives the AXI outputs from one of them. axi_wready reaches only
+  // the select, the two valid flags and the output pointer, so no enable of
+  // the wide registers depends on it. A register is refilled in the cycle
+  // after its beat is taken, which keeps one beat per cycle. The counts learn
+  // of a take a cycle later from taken_q, so the words held are queue_count_q
+  // less taken_q, and the bursts moved up are taken_bursts_q plus
+  // taken_last_q. A beat moves up only once its burst address has been issued.
+  logic [255:0] beat_data_q [0:1];
+  logic [1:0]   beat_last_q;
+  logic [1:0]   beat_valid_q;
+  logic         beat_fill_q;
+  logic         beat_select_q;
   logic         head_ready;
   logic         head_last;
-  logic         take_idle;
   logic         take;
+  logic         accept;
   logic         taken_q;
   logic         taken_last_q;
   logic [2:0]   taken_bursts_q;
@@ -148,8 +177,12 @@ module cagg_axi_write (
   assign taken_bursts = taken_bursts_q + {2'd0, taken_last_q};
   assign head_ready   = (queue_held != 3'd0) & (address_count_next != taken_bursts);
   assign head_last    = queue_last_q[queue_read_q];
-  assign take_idle    = head_ready & ~axi_wvalid;
-  assign take         = take_idle | (head_ready & axi_wready);
+  assign take         = head_ready & ~beat_valid_q[beat_fill_q];
+  assign accept       = axi_wvalid & axi_wready;
+
+  assign axi_wvalid = beat_valid_q[beat_select_q];
+  assign axi_wlast  = beat_last_q[beat_select_q];
+  assign axi_wdata  = beat_select_q ? beat_data_q[1] : beat_data_q[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,8 +192,9 @@ module cagg_axi_write (
       taken_q        <= 1'b0;
       taken_last_q   <= 1'b0;
       taken_bursts_q <= '0;
-      axi_wvalid     <= 1'b0;
-      axi_wlast      <= 1'b0;
+      beat_valid_q   <= '0;
+      beat_fill_q    <= 1'b0;
+      beat_select_q  <= 1'b0;
     end else begin
       queue_write_q  <= queue_write_q + {1'b0, land};
       queue_read_q   <= queue_read_q + {1'b0, take};
@@ -168,18 +202,24 @@ module cagg_axi_write (
       taken_q        <= take;
       taken_last_q   <= take & head_last;
       taken_bursts_q <= taken_bursts;
-      if (!axi_wvalid || axi_wready) begin
-        axi_wvalid <= head_ready;
-      end
-      if (take) begin
-        axi_wlast <= head_last;
+      beat_fill_q    <= beat_fill_q ^ take;
+      beat_select_q  <= beat_select_q ^ accept;
+      for (int b = 0; b < 2; b++) begin
+        if (take && beat_fill_q == 1'(b)) begin
+          beat_valid_q[b] <= 1'b1;
+        end else if (accept && beat_select_q == 1'(b)) begin
+          beat_valid_q[b] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      axi_wdata <= queue_data_q[queue_read_q];
+    for (int b = 0; b < 2; b++) begin
+      if (take && beat_fill_q == 1'(b)) begin
+        beat_data_q[b] <= queue_data_q[queue_read_q];
+        beat_last_q[b] <= head_last;
+      end
     end
   end
 

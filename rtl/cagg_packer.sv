@@ -85,16 +85,53 @@ module cagg_packer (
       skid_first_q[skid_write_q] <= record_first;
       skid_last_q[skid_write_q]  <= record_last;
     end
-    if (head_load) begin
-      if (skid_count_q != 4'd0) begin
-        head_data_q  <= skid_data_q[skid_read_q];
-        head_first_q <= skid_first_q[skid_read_q];
-        head_last_q  <= skid_last_q[skid_read_q];
-      end else begin
-        head_data_q  <= record_data;
-        head_first_q <= record_first;
-        head_last_q  <= record_last;
+  end
+
+  // Head word source, decoded a cycle ahead
+  // Bits 0 to 7 of each select pick a skid entry and bit 8 the word on the read
+  // bus. There is one copy per 64-bit slice to keep the fanout low. Yosys
+  // still merges equal copies, here and below, until the flow keeps them
+  // apart. No reset is needed, because the queue is empty from the
+  // first reset cycle on.
+  (* keep *) logic [SKID_DEPTH:0] head_source_q [0:3];
+  logic [2:0]   skid_read_next;
+  logic [3:0]   skid_count_next;
+  logic [255:0] head_next;
+  logic         head_first_next;
+  logic         head_last_next;
+
+  assign skid_read_next  = skid_read_q + {2'd0, skid_pop};
+  assign skid_count_next = skid_count_q + {3'd0, skid_push} - {3'd0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        head_source_q[k][i] <= (skid_count_next != 4'd0) & (skid_read_next == 3'(i));
       end
+      head_source_q[k][SKID_DEPTH] <= (skid_count_next == 4'd0);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_next[64*k +: 64] = {64{head_source_q[k][SKID_DEPTH]}} & record_data[64*k +: 64];
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        head_next[64*k +: 64] = head_next[64*k +: 64] | ({64{head_source_q[k][i]}} & skid_data_q[i][64*k +: 64]);
+      end
+    end
+    head_first_next = head_source_q[0][SKID_DEPTH] & record_first;
+    head_last_next  = head_source_q[0][SKID_DEPTH] & record_last;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      head_first_next = head_first_next | (head_source_q[0][i] & skid_first_q[i]);
+      head_last_next  = head_last_next | (head_source_q[0][i] & skid_last_q[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data_q  <= head_next;
+      head_first_q <= head_first_next;
+      head_last_q  <= head_last_next;
     end
   end
 
@@ -339,11 +376,24 @@ module cagg_packer (
     end
   end
 
+  // Unit left over for the next write
+  // half_q is read only while the pointer is odd, so it loads in every cycle
+  // that places units and keeps whatever is left over, a don't-care once the
+  // pointer is even again. Each 32-bit slice selects with its own copy of the
+  // pointer's low bit to keep the fanout low.
+  (* keep *) logic odd_copy_q [0:3];
+
   always_ff @(posedge clk) begin
-    if (!flush && !odd && emit_units == 2'd1) begin
-      half_q <= unit_low;
-    end else if (!flush && odd && emit_units == 2'd2) begin
-      half_q <= unit_high;
+    for (int k = 0; k < 4; k++) begin
+      odd_copy_q[k] <= unit_pointer_next[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_units != 2'd0) begin
+      for (int k = 0; k < 4; k++) begin
+        half_q[32*k +: 32] <= odd_copy_q[k] ? unit_high[32*k +: 32] : unit_low[32*k +: 32];
+      end
     end
   end
 
