@@ -193,6 +193,7 @@ module cagg_axi_write (
       taken_last_q   <= 1'b0;
       taken_bursts_q <= '0;
       beat_valid_q   <= '0;
+      beat_last_q    <= '0;
       beat_fill_q    <= 1'b0;
       beat_select_q  <= 1'b0;
     end else begin
@@ -207,6 +208,7 @@ module cagg_axi_write (
       for (int b = 0; b < 2; b++) begin
         if (take && beat_fill_q == 1'(b)) begin
           beat_valid_q[b] <= 1'b1;
+          beat_last_q[b]  <= head_last;
         end else if (accept && beat_select_q == 1'(b)) begin
           beat_valid_q[b] <= 1'b0;
         end
@@ -218,7 +220,6 @@ module cagg_axi_write (
     for (int b = 0; b < 2; b++) begin
       if (take && beat_fill_q == 1'(b)) begin
         beat_data_q[b] <= queue_data_q[queue_read_q];
-        beat_last_q[b] <= head_last;
       end
     end
   end
