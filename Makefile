@@ -21,7 +21,7 @@ TOP_RESULTS = build/flow/cagg/results/asap7/cagg/base
 TOP_LOGS = build/flow/cagg/logs/asap7/cagg/base
 VIEWS = build/flow/cagg_port/views
 
-.PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port \
+.PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port eco-port \
   image-port-routed \
   views-port synth-top place-top place \
   check-port check-top ci-flow early check-floorplan check-floorplan-port \
@@ -51,6 +51,20 @@ route-port: grt-port
 
 final-port: route-port
 	$(PORT_FLOW) finish
+
+# ECO on the routed partition into the variant eco: scan port buffers, hold in
+# shift and func, legalization and routing of the touched nets, then the
+# flow's final report and GDS. The base stage files are only read.
+PORT_ECO_FLOW = $(PORT_FLOW) FLOW_VARIANT=eco
+PORT_ECO_RESULTS = build/flow/cagg_port/results/asap7/cagg_port/eco
+
+eco-port: final-port
+	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	  ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
+	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
+	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
+	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Picture of the routed partition for the documents
 image-port-routed: final-port

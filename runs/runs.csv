@@ -10,3 +10,4 @@ cagg-03,cagg,3_place,-860.4,-527860,-14.0,4.6% tiles,not run,103241
 cagg_port-06a,cagg_port,5_1_grt,+0.27,0,+14.4,0 (30.2% usage),detailed route stopped (DRT-0255),3890
 cagg_port-06b,cagg_port,6_final,+25.4,0,-7.9,0 (30.5% usage),0,3975
 cagg-04,cagg,3_place,-145.2,-16876,-13.8,4.30% tiles,not run,103466
+cagg_port-07,cagg_port,6_final (ECO),+25.3,0,+11.5,not read,0,3988

@@ -80,8 +80,8 @@ load_ff = 10
 
 [files]
 synth = "build/flow/cagg_port/results/asap7/cagg_port/base/1_2_yosys.v"
-odb = "build/flow/cagg_port/results/asap7/cagg_port/base/6_final.odb"
-gds = "build/flow/cagg_port/results/asap7/cagg_port/base/6_final.gds"
+odb = "build/flow/cagg_port/results/asap7/cagg_port/eco/6_final.odb"
+gds = "build/flow/cagg_port/results/asap7/cagg_port/eco/6_final.gds"
 
 # Scan flops, chains and lock-up latches are put in after synthesis.
 [[inserted]]

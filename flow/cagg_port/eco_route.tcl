@@ -1,0 +1,133 @@
+# ECO on the routed partition, second session: func hold margin, legalization
+# and incremental routing of the touched nets, on the result of eco_shift.tcl
+
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_eco_shift.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The routed partition's parasitics. Nets that the first session split or
+# added are left to the resizer's own estimate.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(FLOW_PROJECT)/constraints/cagg_port.func.sdc
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set cell_list [open $::env(RESULTS_DIR)/6_eco_shift_cells.txt]
+set shift_cells [split [string trim [read $cell_list]] "\n"]
+close $cell_list
+
+proc report_slack {title} {
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+      if {$path eq ""} continue
+      puts [format "%s: %s %s %.1f ps, %s to %s" $title [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+report_slack "func before"
+
+global_route -start_incremental
+
+# The first session's cells were added outside this incremental window. Their
+# pins are connected again here, which puts their nets on the router's list.
+foreach name $shift_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Hold margin in func
+# The top costs the partition 4 to 6 ps of hold, so the flow's 15 ps margin
+# is restored at the fast corner.
+repair_timing -hold -hold_margin 15 -verbose
+report_slack "func after repair"
+
+set changed $shift_cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  lappend changed $name
+}
+set changed [lsort -unique $changed]
+puts "eco cells: [llength $changed]"
+
+# Legalization
+# Every cell that the ECO did not add or resize is locked, so that only the
+# new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new or moved pin are rebuilt.
+set touched {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco nets: [dict size $touched]"
+
+global_route -end_incremental
+
+# The incremental router gives a net whose pins share one routing cell no
+# guide, and the detailed router then leaves it open without a violation.
+# A full global route guides every net, and routed wires stay as they are.
+set unguided 0
+dict for {name net} $touched {
+  if {![llength [$net getGuides]]} { incr unguided }
+}
+puts "eco nets without guides: $unguided"
+if {$unguided} {
+  global_route -congestion_iterations 30
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend open_nets [$net getName]
+}
+if {[llength $open_nets]} {
+  utl::error FLW 40 "[llength $open_nets] nets without wires after routing: $open_nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,81 @@
+# ECO on the routed partition, first session: scan port buffers and shift hold
+# Run through the flow's 'run' target (ECO_SOURCE, ECO_SPEF) into a variant of
+# its own. The func repair, legalization and routing follow in eco_route.tcl.
+
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(FLOW_PROJECT)/constraints/cagg_port.shift.sdc
+
+# Every clock gate has SE on scan_en, and OpenSTA passes no rising edge through
+# a gate whose SE is held at 1. The registers behind the gates would then go
+# untimed here, so scan_en is left free for the repair.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+
+proc report_hold {title} {
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+    puts [format "%s: hold %s %.1f ps, %s to %s" $title $corner [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_hold "shift before"
+
+# Port buffers
+# The flow buffered its ports before the chains were stitched to them, so the
+# chain ends meet scan flops and logic directly.
+set core [$block getCoreArea]
+set port_names {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[3]}
+foreach port_name $port_names {
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$box xCenter], [$core xMax] - 2 * $dbu)) / double($dbu)}]
+  set y [expr {max([$core yMin], min([$box yCenter], [$core yMax] - $dbu)) / double($dbu)}]
+  set name eco_port_[string map {[ _ ] {}} $port_name]
+  set net [sta::find_net [[$bterm getNet] getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_out]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports $port_name] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_in]
+  }
+  puts "port $port_name: [get_full_name $buffer] ([get_property $buffer ref_name]) at $x $y"
+}
+report_hold "shift with port buffers"
+
+# Hold in shift at the slow and fast corners
+# The margin covers the reference register, which sign-off picks with one
+# corner loaded, and the parasitics of the new nets, which are not extracted.
+repair_timing -hold -hold_margin 10 -verbose
+report_hold "shift after repair"
+
+# Cells added or resized, for the legalization that follows
+set changed [open $::env(RESULTS_DIR)/6_eco_shift_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  puts $changed $name
+}
+close $changed
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco_shift.odb
