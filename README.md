@@ -17,8 +17,9 @@ cagg-04) in doc/images/cagg_placed.png.
 
 ## Status
 
-The design is not signed off. The partition has been routed to GDS and run
-through the full sign-off (SIGNOFF FAIL, six checks open). The top has been
+The design is not signed off. The partition has been routed to GDS, mended by
+a scripted ECO and run through the full sign-off (SIGNOFF OPEN, four checks
+open). The top has been
 placed; its clock tree, routing and full sign-off have not been run. The
 figures below come from the runs named, on the commits named; `runs/` has a
 record of each. A run of `.ci/run` from a clean checkout of 65556e7 passed its
@@ -34,12 +35,12 @@ record of each. A run of `.ci/run` from a clean checkout of 65556e7 passed its
 | partition instances | about 22,000 | 22,845 placed (21,693 after synthesis), RULES = 4 | cagg_port-04 (d04c0dc) |
 | partition utilization | 55% | 54.1% placed, 58.4% routed, on 45.36 x 162 um | cagg_port-04, cagg_port-06b (f0af24c) |
 | partition setup, SS | met | core_clk +25.4 ps, rx_clk +1,053.8 ps routed | cagg_port-06b (f0af24c) |
-| partition hold, func | met, 15 ps margin at FF | +33.8 / +19.4 / +5.1 ps at SS / TT / FF: **margin open** | cagg_port-06b (f0af24c) |
-| partition hold, shift | met | -7.9 ps at SS (`scan_in[2]`): **open** | cagg_port-06b (f0af24c) |
+| partition hold, func | met, 15 ps margin at FF | +33.7 / +23.9 / +15.0 ps at SS / TT / FF after the ECO | cagg_port-07 (cf1a476) |
+| partition hold, shift | met | +33.7 / +20.2 / +11.5 ps after the ECO (-7.9 ps at SS before) | cagg_port-07 (cf1a476) |
 | partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps, skew 100 ps | rx_clk 336.3 ps, skew 31.9 ps; core_clk 291.6 ps, skew 30.5 ps; register files 47 to 57 ps early | cagg_port-06b (f0af24c) |
 | partition hold buffers | under 8% of cell area | 4.11% | cagg_port-06b (f0af24c) |
 | partition DRC, IR drop | clean, 1% | 0 markers judged, 0.19% | cagg_port-06b (f0af24c) |
-| partition full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, 6 in signoff/pending | signoff (f0af24c) |
+| partition full sign-off | SIGNOFF PASS | SIGNOFF OPEN after the ECO: 24 checks pass, 4 in signoff/pending | signoff, cagg_port-07 (cf1a476) |
 | top instances | about 17,000 | 126,171 placed (99,194 after synthesis) | cagg-04 (d6f027f) |
 | top placed setup, SS | within about 5% (about -43 ps on core_clk) | core_clk -145.2 ps (411 endpoints), rx clocks +1,141 ps, ts_clk +1,969 ps, cfg_clk +4,551 ps: **open** | cagg-04 (d6f027f) |
 | SLVT share | at most 35% | partition 3.7%, top 2.0% | cagg_port-06b, cagg-04 |
@@ -67,11 +68,12 @@ Open items:
 - The east column is used only along its west side, so the top's floorplan can
   be narrowed.
 - The partition's sign-off misses, each in signoff/pending with its figure:
-  hold in shift (-7.9 ps), scan ports without buffers, the reset synchronizer's
-  first stage also feeding its done flag, registers that synthesis merged and
-  the RTL check cannot match, gate simulation (an assertion of `cagg_queue`
-  fires before reset from a random start), and the record row. The partition's
-  core_clk hold margin at FF is +5.1 ps against 15 ps.
+  the reset synchronizer's first stage also feeding its done flag, registers
+  that synthesis merged and the RTL check cannot match, gate simulation (an
+  assertion of `cagg_queue` fires before reset from a random start), and the
+  record row. The ECO (`make eco-port`) closed the shift hold miss and the
+  unbuffered scan ports; the abstract views have not been written again from
+  its database.
 - Hold at the top is not repaired before the clock tree (-13.8 ps at FF).
 - Flat timing of the whole hierarchy, the clock report at the top and the top's
   scan shift wait for a routed top; their scripts have been run only on the
@@ -125,6 +127,7 @@ to fail).
 | `make bench` | sign-off lock, design and bench checks of the top |
 | `make place` | both levels through placement (partition views are written for the top) |
 | `make cts-port`, `grt-port`, `route-port`, `final-port` | the partition's clock tree, global and detailed routing, and GDS |
+| `make eco-port` | the ECO on the routed partition (scan port buffers, hold) |
 | `make views-port` | the partition's LEF and one Liberty view a corner, from the routed database |
 | `make ci-flow` | the partition from a clean folder through placement, with its checks |
 | `make early` | `signoff run --early` of both levels |
