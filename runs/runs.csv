@@ -11,3 +11,4 @@ cagg_port-06a,cagg_port,5_1_grt,+0.27,0,+14.4,0 (30.2% usage),detailed route sto
 cagg_port-06b,cagg_port,6_final,+25.4,0,-7.9,0 (30.5% usage),0,3975
 cagg-04,cagg,3_place,-145.2,-16876,-13.8,4.30% tiles,not run,103466
 cagg_port-07,cagg_port,6_final (ECO),+25.3,0,+11.5,not read,0,3988
+cagg-05,cagg,3_place,-172.7,-72135,-13.9,not read,not run,103561

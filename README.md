@@ -56,10 +56,11 @@ Open items:
   0095d81). `axi_wready` has 370 ps after its input budget to enable 256 W data
   flops spread along 120 um of AXI pins. Since then (026063d) the W data comes
   from two registers taken in turn behind a registered select, and the packer's
-  head and half-word selects are registered a cycle ahead; the placement of that
-  RTL was not finished when these figures were taken. The per-slice select
-  copies are merged by synthesis, and the select into the 256 output muxes then
-  has the same spread to cover within the 430 ps output budget.
+  head and half-word selects are registered a cycle ahead. The placement of that
+  RTL (run cagg-05) is worse, -172.7 ps over 1,084 endpoints: the miss moved to
+  the output side, where the one select register (synthesis merges its
+  per-slice copies) drives 256 output muxes along the pins within the 430 ps
+  output budget.
 - The top holds far more logic than planned: 99,194 cells after synthesis
   against 17,000 (the limit's 34,000 planned cells allow 51,000). The eight
   queues take about 36,000 cells and 8,900 flops, and the merge about 19,000
