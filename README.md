@@ -42,7 +42,7 @@ record of each. A run of `.ci/run` from a clean checkout of 65556e7 passed its
 | partition DRC, IR drop | clean, 1% | 0 markers judged, 0.19% | cagg_port-06b (f0af24c) |
 | partition full sign-off | SIGNOFF PASS | SIGNOFF OPEN after the ECO: 24 checks pass, 4 in signoff/pending | signoff, cagg_port-07 (cf1a476) |
 | top instances | about 17,000 | 126,171 placed (99,194 after synthesis) | cagg-04 (d6f027f) |
-| top placed setup, SS | within about 5% (about -43 ps on core_clk) | core_clk -145.2 ps (411 endpoints), rx clocks +1,141 ps, ts_clk +1,969 ps, cfg_clk +4,551 ps: **open** | cagg-04 (d6f027f) |
+| top placed setup, SS | within about 5% (about -43 ps on core_clk) | core_clk -172.7 ps (1,084 endpoints) on the current RTL, -145.2 ps (411) on that of 0095d81; rx clocks +1,141 ps, ts_clk +1,952 ps, cfg_clk +4,493 ps: **open** | cagg-05 (b553145), cagg-04 (d6f027f) |
 | SLVT share | at most 35% | partition 3.7%, top 2.0% | cagg_port-06b, cagg-04 |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,226 to 1,237 | cagg_port-06b, cagg-04 (d6f027f) |
 | scan shift simulation | every chain | partition: 4 chains pass on the placed and on the routed netlist; top not run | make scan-shift-port (5673da0) |
