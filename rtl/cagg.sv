@@ -903,6 +903,7 @@ module cagg (
   cagg_axi_write u_axi (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .run             (run),
     .ring_base       (ring_base),
     .ring_blocks     (ring_blocks),

@@ -1,12 +1,13 @@
 // AXI4 write master for the host ring. Words are fetched in order from the
 // packer's block buffers into a 4-beat write queue, read from the SRAM or
-// produced as zeros past a pad record, and move from there into two W data
-// registers taken in turn. A burst address is issued once its block holds data and the
+// produced as zeros past a pad record, and move from there into the W output
+// register. A burst address is issued once its block holds data and the
 // released records cover the block to its end, so a burst never waits long for
 // its data. At most two bursts are outstanding.
 module cagg_axi_write (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         run,
   input  logic [63:0]  ring_base,
   input  logic [19:0]  ring_blocks,
@@ -57,7 +58,6 @@ module cagg_axi_write (
   logic         read1_zero_q;
   logic         read1_last_q;
   logic         read2_valid_q;
-  logic         read2_zero_q;
   logic         read2_last_q;
   logic [2:0]   queue_count_q;
   logic [2:0]   queue_held;
@@ -100,7 +100,6 @@ module cagg_axi_write (
   always_ff @(posedge clk) begin
     read1_zero_q    <= zero_fetch;
     read1_last_q    <= last_word;
-    read2_zero_q    <= read1_zero_q;
     read2_last_q    <= read1_last_q;
     fetch_done_word <= fetch_word_q[6:0];
   end
@@ -115,14 +114,24 @@ module cagg_axi_write (
   logic         land_last;
 
   assign land      = read2_valid_q;
-  assign land_data = read2_zero_q ? 256'd0 : fetch_data;
+  // Each 64-bit slice takes zeros from its own copy of the zero flag
+  logic [3:0] read2_zero_copy_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      read2_zero_copy_q[k] <= read1_zero_q;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_land
+    assign land_data[64*k +: 64] = read2_zero_copy_q[k] ? 64'd0 : fetch_data[64*k +: 64];
+  end
   assign land_last = read2_last_q;
 
   // The queue entry write enables are decoded a cycle ahead, with one copy per
-  // 64-bit slice to keep the fanout of each low. Yosys still merges the equal
-  // copies with the slang front end, so until the flow keeps them apart the
-  // netlist has one register and the placer's buffers carry the fanout.
-  (* keep *) logic [QUEUE_DEPTH-1:0] queue_enable_q [0:3];
+  // 64-bit slice to keep the fanout of each low. Registers named *_copy_q are
+  // kept apart by the synthesis flow.
+  logic [3:0][QUEUE_DEPTH-1:0] queue_enable_copy_q;
   logic [1:0] queue_write_next;
 
   assign queue_write_next = queue_write_q + {1'b0, land};
@@ -130,7 +139,7 @@ module cagg_axi_write (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_enable_q[k][i] <= read1_valid_q & (queue_write_next == 2'(i));
+        queue_enable_copy_q[k][i] <= read1_valid_q & (queue_write_next == 2'(i));
       end
     end
   end
@@ -138,90 +147,88 @@ module cagg_axi_write (
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int k = 0; k < 4; k++) begin
-        if (queue_enable_q[k][i]) begin
+        if (queue_enable_copy_q[k][i]) begin
           queue_data_q[i][64*k +: 64] <= land_data[64*k +: 64];
         end
       end
-      if (queue_enable_q[0][i]) begin
+      if (queue_enable_copy_q[0][i]) begin
         queue_last_q[i] <= land_last;
       end
     end
   end
 
-  // W data registers
-  // Two registers hold the next beats and are taken in turn, and a registered
-  // select drives the AXI outputs from one of them. axi_wready reaches only
-  // the select, the two valid flags and the output pointer, so no enable of
-  // the wide registers depends on it. A register is refilled in the cycle
-  // after its beat is taken, which keeps one beat per cycle. The counts learn
-  // of a take a cycle later from taken_q, so the words held are queue_count_q
-  // less taken_q, and the bursts moved up are taken_bursts_q plus
-  // taken_last_q. A beat moves up only once its burst address has been issued.
-  logic [255:0] beat_data_q [0:1];
-  logic [1:0]   beat_last_q;
-  logic [1:0]   beat_valid_q;
-  logic         beat_fill_q;
-  logic         beat_select_q;
+  // W output register
+  // The W outputs come straight from flops. Their load depends on axi_wready
+  // of the same cycle, so the 256 data flops are clocked through four clock
+  // gates, one per 64-bit slice, and axi_wready reaches only the gates'
+  // enables, the valid and last flags, the read pointer and two flags. The
+  // counts learn of a take a cycle later from those flags, so the words held
+  // are queue_count_q less taken_q, and the bursts moved up are taken_bursts_q
+  // plus taken_last_q. A beat moves up only once its burst address has been
+  // issued.
   logic         head_ready;
   logic         head_last;
   logic         take;
-  logic         accept;
   logic         taken_q;
   logic         taken_last_q;
   logic [2:0]   taken_bursts_q;
   logic [2:0]   taken_bursts;
   logic [2:0]   address_count_q;
   logic [2:0]   address_count_next;
+  logic [3:0]   wdata_clk;
+  logic [3:0][1:0] queue_read_copy_q;
 
   assign queue_held   = queue_count_q - {2'd0, taken_q};
   assign taken_bursts = taken_bursts_q + {2'd0, taken_last_q};
   assign head_ready   = (queue_held != 3'd0) & (address_count_next != taken_bursts);
   assign head_last    = queue_last_q[queue_read_q];
-  assign take         = head_ready & ~beat_valid_q[beat_fill_q];
-  assign accept       = axi_wvalid & axi_wready;
-
-  assign axi_wvalid = beat_valid_q[beat_select_q];
-  assign axi_wlast  = beat_last_q[beat_select_q];
-  assign axi_wdata  = beat_select_q ? beat_data_q[1] : beat_data_q[0];
+  assign take         = head_ready & (~axi_wvalid | axi_wready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write_q  <= '0;
       queue_read_q   <= '0;
+      queue_read_copy_q <= '0;
       queue_count_q  <= '0;
       taken_q        <= 1'b0;
       taken_last_q   <= 1'b0;
       taken_bursts_q <= '0;
-      beat_valid_q   <= '0;
-      beat_last_q    <= '0;
-      beat_fill_q    <= 1'b0;
-      beat_select_q  <= 1'b0;
+      axi_wvalid     <= 1'b0;
+      axi_wlast      <= 1'b0;
     end else begin
       queue_write_q  <= queue_write_q + {1'b0, land};
       queue_read_q   <= queue_read_q + {1'b0, take};
+      for (int k = 0; k < 4; k++) begin
+        queue_read_copy_q[k] <= queue_read_q + {1'b0, take};
+      end
       queue_count_q  <= queue_count_q + {2'd0, land} - {2'd0, taken_q};
       taken_q        <= take;
       taken_last_q   <= take & head_last;
       taken_bursts_q <= taken_bursts;
-      beat_fill_q    <= beat_fill_q ^ take;
-      beat_select_q  <= beat_select_q ^ accept;
-      for (int b = 0; b < 2; b++) begin
-        if (take && beat_fill_q == 1'(b)) begin
-          beat_valid_q[b] <= 1'b1;
-          beat_last_q[b]  <= head_last;
-        end else if (accept && beat_select_q == 1'(b)) begin
-          beat_valid_q[b] <= 1'b0;
-        end
+      if (!axi_wvalid || axi_wready) begin
+        axi_wvalid <= head_ready;
+      end
+      if (take) begin
+        axi_wlast <= head_last;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (take && beat_fill_q == 1'(b)) begin
-        beat_data_q[b] <= queue_data_q[queue_read_q];
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_wdata
+    cagg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (wdata_clk[k])
+    );
+
+    logic [63:0] slice_q;
+
+    always_ff @(posedge wdata_clk[k]) begin
+      slice_q <= queue_data_q[queue_read_copy_q[k]][64*k +: 64];
     end
+
+    assign axi_wdata[64*k +: 64] = slice_q;
   end
 
   // Ring indices

@@ -1,8 +1,9 @@
 // Top register file and event counters in core_clk. An access arrives as a
-// request toggle with the address and data held by the register port. We run
-// it in one cycle, hold the read data and flip the acknowledge toggle in the
-// next. The configuration registers sit behind one clock gate, since they
-// change only on a register write.
+// request toggle with the address and data held by the register port. It
+// starts in one cycle, which holds the read data, and ends in the next, which
+// writes a configuration register and flips the acknowledge toggle. The
+// configuration registers sit behind one clock gate, since they change only on
+// a register write.
 module cagg_core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -75,6 +76,7 @@ module cagg_core_regs (
   logic        start;
   logic        write_start;
   logic        config_write;
+  logic [7:0]  write_select_q;
   logic        gated_clk;
   logic [11:0] idle_timeout_clamped;
   logic [31:0] read_value;
@@ -119,14 +121,25 @@ module cagg_core_regs (
   assign write_start = start && core_write;
 
   // configuration bank
-  assign config_write = write_start && (core_addr == ADDR_CTRL
-                                     || core_addr == ADDR_IDLE_TIMEOUT
-                                     || core_addr == ADDR_DUP_WINDOW
-                                     || core_addr == ADDR_FLUSH_TIMEOUT
-                                     || core_addr == ADDR_RING_BASE_LO
-                                     || core_addr == ADDR_RING_BASE_HI
-                                     || core_addr == ADDR_RING_BLOCKS
-                                     || core_addr == ADDR_RING_READ);
+  // The address is decoded into one write flag a register in the cycle of the
+  // start, and the register is written a cycle later, at the edge that flips
+  // the acknowledge. The port holds the address and data until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select_q <= '0;
+    end else begin
+      write_select_q[0] <= write_start && core_addr == ADDR_CTRL;
+      write_select_q[1] <= write_start && core_addr == ADDR_IDLE_TIMEOUT;
+      write_select_q[2] <= write_start && core_addr == ADDR_DUP_WINDOW;
+      write_select_q[3] <= write_start && core_addr == ADDR_FLUSH_TIMEOUT;
+      write_select_q[4] <= write_start && core_addr == ADDR_RING_BASE_LO;
+      write_select_q[5] <= write_start && core_addr == ADDR_RING_BASE_HI;
+      write_select_q[6] <= write_start && core_addr == ADDR_RING_BLOCKS;
+      write_select_q[7] <= write_start && core_addr == ADDR_RING_READ;
+    end
+  end
+
+  assign config_write = |write_select_q;
 
   cagg_clock_gate u_config_gate (
     .clk         (clk),
@@ -151,21 +164,18 @@ module cagg_core_regs (
       ring_base_high_q <= '0;
       ring_blocks      <= '0;
       ring_read        <= '0;
-    end else if (config_write) begin
-      case (core_addr)
-        ADDR_CTRL: begin
-          run      <= core_wdata[0];
-          dup_drop <= core_wdata[1];
-        end
-        ADDR_IDLE_TIMEOUT:  idle_timeout     <= idle_timeout_clamped;
-        ADDR_DUP_WINDOW:    dup_window       <= core_wdata[15:0];
-        ADDR_FLUSH_TIMEOUT: flush_timeout    <= core_wdata[15:0];
-        ADDR_RING_BASE_LO:  ring_base_low_q  <= core_wdata[31:11];
-        ADDR_RING_BASE_HI:  ring_base_high_q <= core_wdata;
-        ADDR_RING_BLOCKS:   ring_blocks      <= core_wdata[19:0];
-        ADDR_RING_READ:     ring_read        <= core_wdata[19:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_select_q[0]) begin
+        run      <= core_wdata[0];
+        dup_drop <= core_wdata[1];
+      end
+      if (write_select_q[1]) idle_timeout     <= idle_timeout_clamped;
+      if (write_select_q[2]) dup_window       <= core_wdata[15:0];
+      if (write_select_q[3]) flush_timeout    <= core_wdata[15:0];
+      if (write_select_q[4]) ring_base_low_q  <= core_wdata[31:11];
+      if (write_select_q[5]) ring_base_high_q <= core_wdata;
+      if (write_select_q[6]) ring_blocks      <= core_wdata[19:0];
+      if (write_select_q[7]) ring_read        <= core_wdata[19:0];
     end
   end
 

@@ -89,11 +89,10 @@ module cagg_packer (
 
   // Head word source, decoded a cycle ahead
   // Bits 0 to 7 of each select pick a skid entry and bit 8 the word on the read
-  // bus. There is one copy per 64-bit slice to keep the fanout low. Yosys
-  // still merges equal copies, here and below, until the flow keeps them
-  // apart. No reset is needed, because the queue is empty from the
-  // first reset cycle on.
-  (* keep *) logic [SKID_DEPTH:0] head_source_q [0:3];
+  // bus. There is one copy per 64-bit slice to keep the fanout low; registers
+  // named *_copy_q are kept apart by the synthesis flow. No reset is needed,
+  // because the queue is empty from the first reset cycle on.
+  logic [3:0][SKID_DEPTH:0] head_source_copy_q;
   logic [2:0]   skid_read_next;
   logic [3:0]   skid_count_next;
   logic [255:0] head_next;
@@ -106,24 +105,24 @@ module cagg_packer (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        head_source_q[k][i] <= (skid_count_next != 4'd0) & (skid_read_next == 3'(i));
+        head_source_copy_q[k][i] <= (skid_count_next != 4'd0) & (skid_read_next == 3'(i));
       end
-      head_source_q[k][SKID_DEPTH] <= (skid_count_next == 4'd0);
+      head_source_copy_q[k][SKID_DEPTH] <= (skid_count_next == 4'd0);
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      head_next[64*k +: 64] = {64{head_source_q[k][SKID_DEPTH]}} & record_data[64*k +: 64];
+      head_next[64*k +: 64] = {64{head_source_copy_q[k][SKID_DEPTH]}} & record_data[64*k +: 64];
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        head_next[64*k +: 64] = head_next[64*k +: 64] | ({64{head_source_q[k][i]}} & skid_data_q[i][64*k +: 64]);
+        head_next[64*k +: 64] = head_next[64*k +: 64] | ({64{head_source_copy_q[k][i]}} & skid_data_q[i][64*k +: 64]);
       end
     end
-    head_first_next = head_source_q[0][SKID_DEPTH] & record_first;
-    head_last_next  = head_source_q[0][SKID_DEPTH] & record_last;
+    head_first_next = head_source_copy_q[0][SKID_DEPTH] & record_first;
+    head_last_next  = head_source_copy_q[0][SKID_DEPTH] & record_last;
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      head_first_next = head_first_next | (head_source_q[0][i] & skid_first_q[i]);
-      head_last_next  = head_last_next | (head_source_q[0][i] & skid_last_q[i]);
+      head_first_next = head_first_next | (head_source_copy_q[0][i] & skid_first_q[i]);
+      head_last_next  = head_last_next | (head_source_copy_q[0][i] & skid_last_q[i]);
     end
   end
 
@@ -381,7 +380,7 @@ module cagg_packer (
   // that places units and keeps whatever is left over, a don't-care once the
   // pointer is even again. Each 32-bit slice selects with its own copy of the
   // pointer's low bit to keep the fanout low.
-  (* keep *) logic odd_copy_q [0:3];
+  logic [3:0] odd_copy_q;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -389,8 +388,21 @@ module cagg_packer (
     end
   end
 
+  // The load is emit_units != 0, written so that the verdict from the
+  // duplicate check, which arrives late when the verdict queue is empty,
+  // passes only the last two gates before the enable tree.
+  logic half_load;
+  logic half_load_early;
+
+  assign half_load_early = (take_data & in_record_q & (remaining_two_q | (remaining_q != 7'd0)))
+                         | (head_valid_q & head_first_q & (verdict_count_q != 3'd0)
+                            & ~(verdict_entry_q[verdict_read_q] & dup_drop));
+  assign half_load       = half_load_early
+                         | (head_valid_q & head_first_q & (verdict_count_q == 3'd0)
+                            & verdict_valid & ~(verdict_duplicate & dup_drop));
+
   always_ff @(posedge clk) begin
-    if (emit_units != 2'd0) begin
+    if (half_load) begin
       for (int k = 0; k < 4; k++) begin
         half_q[32*k +: 32] <= odd_copy_q[k] ? unit_high[32*k +: 32] : unit_low[32*k +: 32];
       end
@@ -510,7 +522,10 @@ module cagg_packer (
     address1_q     <= write_buffer1 ? unit_pointer_q[7:2] : fetch_address[6:1];
     read_select_q  <= fetch_address[0];
     read_select2_q <= read_select_q;
-    if (block_write) begin
+    // Loaded whenever units could be placed, a superset of the block writes
+    // that depends on registers only; the buffers write only with write0_q
+    // or write1_q.
+    if (head_valid_q || flush_q) begin
       write_data_q <= block_write_data;
     end
   end
@@ -547,7 +562,8 @@ module cagg_packer (
   end
 
   // Queues never overflow, the release queue never fills, a flush never meets
-  // a release, and release units match the descriptor
+  // a release, release units match the descriptor, and the half-word load is
+  // the emit decision
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(skid_push && !skid_pop && skid_count_q == 4'(SKID_DEPTH)));
@@ -555,6 +571,7 @@ module cagg_packer (
       assert (release_count_q != 5'(RELEASE_DEPTH));
       assert (!(flush && (release_valid || !quiet)));
       assert (!(take_descriptor && head_units != {1'b0, descriptor_units} + 8'd1));
+      assert (half_load == (emit_units != 2'd0));
     end
   end
 

@@ -394,9 +394,20 @@ module cagg_queue #(
 
   assign mark_pending_next = marker_take | descriptor_take | (mark_pending_q & ~mark_valid_q);
 
+  // The compares are formed from registers; a take, which comes late from
+  // the port, only selects among them. These are the terms of
+  // unkeyed_next == 0 for each value of descriptor_take.
+  logic unkeyed_matched;
+  logic unkeyed_zero_after_descriptor;
+  logic unkeyed_zero_next;
+
+  assign unkeyed_matched               = unkeyed_count_q == {7'd0, word_prefetch_q};
+  assign unkeyed_zero_after_descriptor = word_prefetch_q ? (unkeyed_count_q == 8'd0) : (unkeyed_count_q == 8'hFF);
+  assign unkeyed_zero_next             = descriptor_take ? unkeyed_zero_after_descriptor : unkeyed_matched;
+
   always_comb begin
     if (descriptor_take) begin
-      mark_safe_next = unkeyed_count_q == {7'd0, word_prefetch_q};
+      mark_safe_next = unkeyed_matched;
     end else if (marker_take) begin
       mark_safe_next = 1'b0;
     end else begin
@@ -414,7 +425,7 @@ module cagg_queue #(
       unkeyed_count_q <= unkeyed_next;
       mark_pending_q  <= mark_pending_next;
       mark_safe_q     <= mark_safe_next;
-      mark_valid_q    <= mark_pending_next & (mark_safe_next | (unkeyed_next == 8'd0));
+      mark_valid_q    <= mark_pending_next & (mark_safe_next | unkeyed_zero_next);
     end
   end
 
