@@ -29,12 +29,16 @@ module cagg_reset_sync (
   assign rst_n_out = plain_q[1];
 
   // applied and released flag
+  // applied_q sets at an edge where the synchronized release has arrived and
+  // rst_n_out is still low. Both flags are 0 while rst_n_in is low and their
+  // inputs stay 0 until sync_q[1] rises, so the release of rst_n_in never
+  // meets a changing input here; only sync_q[0] resolves it.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       applied_q <= 1'b0;
       done_q    <= 1'b0;
     end else begin
-      applied_q <= applied_q | ~plain_q[1];
+      applied_q <= applied_q | (sync_q[1] & ~plain_q[1]);
       done_q    <= applied_q & plain_q[1];
     end
   end
