@@ -23,7 +23,7 @@ VIEWS = build/flow/cagg_port/views
 
 .PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port eco-port \
   image-port-routed \
-  views-port synth-top place-top place \
+  views-port synth-top place-top cts-top grt-top route-top final-top place \
   check-port check-top ci-flow early check-floorplan check-floorplan-port \
   check-floorplan-bad images \
   model bench ci clean-port clean-top
@@ -132,6 +132,19 @@ check-top: place-top
 	  CHECK_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb \
 	  CHECK_SDC=$(CURDIR)/constraints/cagg.func.sdc > /dev/null
 	sed -n '/=== summary/,/=== worst/p' $(TOP_LOGS)/report_func.log
+
+# Clock tree, routing and GDS of the top, each from the stage database before it
+cts-top: place-top
+	$(TOP_FLOW) cts
+
+grt-top: cts-top
+	$(TOP_FLOW) grt
+
+route-top: grt-top
+	$(TOP_FLOW) route
+
+final-top: route-top
+	$(TOP_FLOW) finish
 
 clean-top:
 	rm -rf build/flow/cagg

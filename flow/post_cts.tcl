@@ -110,13 +110,42 @@ foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(C
 # offset ahead of the registers that drive the macro's inputs. That offset
 # covers the macro's hold time, which balanced clocks would leave to hold
 # buffers on every input.
+#
+# A hardened block's clock pin is tapped ahead by the block's own insertion,
+# the mean of the rising min and max clock tree paths in its slow Liberty view
+# (CTS_BLOCK_VIEWS lists master and file), so that its registers line up with
+# the top's.
+proc block_insertion {lib_file pin} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { utl::error FLW 33 "$lib_file has no pin $pin" }
+  set text [string range $text $start end]
+  set figures {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+          $text -> value]} {
+      utl::error FLW 34 "$lib_file: pin $pin has no $type"
+    }
+    lappend figures $value
+  }
+  return [expr {([lindex $figures 0] + [lindex $figures 1]) / 2.0}]
+}
+
 if {[info exists cts_detached]} {
-  set offset $::env(CTS_EARLY_TAP_PS)
+  set reach [expr {[info exists ::env(CTS_EARLY_TAP_REACH_UM)] ? $::env(CTS_EARLY_TAP_REACH_UM) : 60.0}]
+  set block_views [expr {[info exists ::env(CTS_BLOCK_VIEWS)] ? $::env(CTS_BLOCK_VIEWS) : {}}]
   foreach entry $cts_detached {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
     set clock [clock_of_port $net_name]
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $block_views $master]} {
+      set offset [block_insertion [dict get $block_views $master] [[$iterm getMTerm] getName]]
+    } else {
+      set offset $::env(CTS_EARLY_TAP_PS)
+    }
     set x [[$iterm getBBox] xCenter]
     set y [[$iterm getBBox] yCenter]
 
@@ -165,14 +194,14 @@ if {[info exists cts_detached]} {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
           }
         }
-        if {$driver ne "" && $near < 60.0 && $net ne $port_net} {
+        if {$driver ne "" && $near < $reach && $net ne $port_net} {
           lappend candidates [list $net $driver $near]
         }
       }
       set front $next
     }
     if {![llength $candidates]} {
-      utl::error FLW 31 "$pin_name: no $clock tree net within 60 um"
+      utl::error FLW 31 "$pin_name: no $clock tree net within $reach um"
     }
 
     # The few nets that look best are tried in turn, since the wire to the
@@ -206,8 +235,8 @@ if {[info exists cts_detached]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
-    puts [format "clock %s: %s tapped from %s, %.1f ps, %.1f ps ahead of its %d registers" \
-      $clock $pin_name [$tap_net getName] $macro [expr {$registers - $macro}] [llength $latencies]]
+    puts [format "clock %s: %s tapped from %s, %.1f ps, %.1f ps ahead of its %d registers (goal %.1f)" \
+      $clock $pin_name [$tap_net getName] $macro [expr {$registers - $macro}] [llength $latencies] $offset]
   }
 }
 

@@ -43,3 +43,16 @@ export PLACE_DENSITY = 0.60
 # of 500 sites and 100 rows left four of its flops unplaced (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 export POST_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/post_detail_place.tcl
+
+# Clock tree
+# The SRAMs and the partitions come off the tree before it is built and are
+# tapped after it: the SRAMs 50 ps ahead of the registers that drive them, a
+# partition's clock pins ahead by the partition's own insertion in its slow
+# view, so that its registers line up with the top's. core_clk is built to
+# 600 ps at the slow corner, and each rxN_clk to the 350 ps of the partition
+# pin's tree, so that cagg_rx_stage lines up with the partition behind it.
+export CTS_EARLY_MACROS = $(SRAMS) cagg_port
+export CTS_EARLY_TAP_PS = 50
+export CTS_BLOCK_VIEWS = cagg_port $(PORT_VIEWS)/cagg_port_slow.lib
+export CTS_EARLY_TAP_REACH_UM = 150
+export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port)_clk 350)
