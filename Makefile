@@ -195,10 +195,10 @@ bench-mutants:
 
 # CI places only the partition; the top is checked by check-floorplan.
 ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad \
-  four-state four-state-bad scan-shift-port scan-shift-bad \
+  four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad \
   report-cells-bad report-floorplan-bad flat-timing-bad
 
-.PHONY: four-state four-state-bad scan-shift-port scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad
 
 # Four-state reset runs in Icarus
 four-state:
@@ -224,6 +224,14 @@ scan-shift-bad:
 	scripts/scan_shift.sh cagg_port $(SCAN_PORT_ODB) $(SCAN_PORT_LOG) \
 	  tests/cases/scan_shift_swap_link.tcl; test $$? -eq 1
 	@echo "scan shift failed with two chains crossed, as it must"
+
+# The shift must fail when a hold false path names the scan inputs of chain
+# flops, which the run then holds at X.
+scan-shift-exception-bad:
+	SCAN_SHIFT_SDC=tests/cases/cagg_port_shift_hold_exception_on_chain.sdc \
+	  SCAN_SHIFT_BUILD=build/own_sim/scan_cagg_port_exception \
+	  scripts/scan_shift.sh cagg_port $(SCAN_PORT_ODB) $(SCAN_PORT_LOG); test $$? -eq 1
+	@echo "scan shift failed with a hold false path on chain inputs, as it must"
 
 # Physical reports
 # Each session keeps its log in REPORTS and shows its report and any error.

@@ -69,6 +69,13 @@ set_output_delay -clock scan_clk 0.0 $handshake_outputs
 set_max_delay -ignore_clock_latency -to $handshake_outputs 1000.0
 set_false_path -hold -to $handshake_outputs
 
+# Hold exceptions inside scan_clk
+# Each hold false path in this file leaves an input or a pin whose value no
+# chain may depend on while shifting. The scan shift run holds every such input
+# and pin at X through a full shift of every chain, and passes only if each
+# chain still returns its sequence; the outputs named here are not observed
+# while shifting.
+
 # FIFO crossing
 # In shift the rx_clk and core_clk trees carry the same clock, so the
 # functional crossings become paths inside scan_clk. Their first stages are

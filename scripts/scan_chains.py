@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chains of a netlist, traced from scan_in to scan_out and held against the stitch log."""
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -198,7 +199,56 @@ def stitch_log(path):
     return chains
 
 
-def write_bench(path, top, ports, expected):
+def hold_exceptions(path):
+    """Input ports, output ports and leaf pins that the shift SDC's hold false paths leave untimed.
+
+    Every false path or multicycle path in the file must take one of the forms
+    handled here, else it is returned as unparsed.
+    """
+    text = open(path).read()
+    variables = dict(re.findall(r"^set (\w+) \[get_ports \{([^}]*)\}\]", text, re.M))
+    inputs, outputs, pins, unparsed = [], [], [], []
+    for line in text.splitlines():
+        line = line.strip()
+        if not re.match(r"set_(false|multicycle)_path", line):
+            continue
+        match = re.fullmatch(r"set_false_path -hold -(from|to) (?:\$(\w+)|\[get_(ports|pins) \{([^}]*)\}\])", line)
+        if not match:
+            unparsed.append(line)
+            continue
+        side, variable, kind, patterns = match.groups()
+        if variable:
+            if variable not in variables:
+                unparsed.append(line)
+                continue
+            kind, patterns = "ports", variables[variable]
+        if kind == "ports":
+            names = [re.sub(r"\[\*\]$", "", pattern) for pattern in patterns.split()]
+            (inputs if side == "from" else outputs).extend(names)
+        elif side == "to":
+            pins.extend(patterns.split())
+        else:
+            unparsed.append(line)
+    return inputs, outputs, pins, unparsed
+
+
+def unobserved_nets(instances, patterns):
+    """Nets on the pins that the patterns (instance glob/pin) name, and the count for each pattern."""
+    nets = []
+    counts = {}
+    for pattern in patterns:
+        instance_glob, pin = pattern.rsplit("/", 1)
+        counts[pattern] = 0
+        for _, name, pins in instances:
+            if pin in pins and fnmatch.fnmatchcase(name, instance_glob):
+                for bit in pins[pin]:
+                    if not re.match(r"\d+'", bit):
+                        nets.append(bit)
+                        counts[pattern] += 1
+    return nets, counts
+
+
+def write_bench(path, top, ports, expected, x_inputs=(), x_nets=()):
     """Chain table and instance of the level for the shift testbench."""
     fields = ("scan_in", "scan_out", "flops", "invert")
     lines = [f"localparam int CHAINS = {len(expected)};",
@@ -214,7 +264,9 @@ def write_bench(path, top, ports, expected):
             if name == "scan_out":
                 connections.append(f".{name} (scan_out)")
             continue
-        if name == "scan_in":
+        if name in x_inputs:
+            value = f"{{{width}{{1'bx}}}}"
+        elif name == "scan_in":
             value = "scan_in"
         elif name == "scan_en":
             value = "1'b1"
@@ -232,6 +284,17 @@ def write_bench(path, top, ports, expected):
     lines.append(f"{top} u_dut (")
     lines.append(",\n".join("  " + connection for connection in connections))
     lines.append(");")
+    if x_nets:
+        lines.append("")
+        lines.append("// Pins that the shift SDC leaves untimed for hold, held at X while shifting")
+        lines.append("initial begin")
+        for net in x_nets:
+            port_bit = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+            if port_bit and port_bit.group(1) in ports:
+                lines.append(f"  force u_dut.{net} = 1'bx;")
+            else:
+                lines.append(f"  force u_dut.\\{net} = 1'bx;")
+        lines.append("end")
     open(path, "w").write("\n".join(lines) + "\n")
 
 
@@ -240,6 +303,7 @@ parser.add_argument("netlist")
 parser.add_argument("log")
 parser.add_argument("--top", required=True)
 parser.add_argument("--bench", required=True, help="include file for the testbench")
+parser.add_argument("--sdc", help="shift SDC: the inputs and pins of its hold false paths are held at X")
 args = parser.parse_args()
 
 ports, instances = parse_netlist(args.netlist, args.top)
@@ -279,6 +343,25 @@ print(f"scan flops in the netlist: {scan_flops}, on traced chains: {chained}, in
 if chained != scan_flops:
     failures += 1
 
-write_bench(args.bench, args.top, ports, expected)
+x_inputs, x_nets = [], []
+if args.sdc:
+    x_inputs, x_outputs, x_pins, unparsed = hold_exceptions(args.sdc)
+    for line in unparsed:
+        print(f"shift SDC exception not handled: {line}")
+        failures += 1
+    for name in x_inputs + x_outputs:
+        if name not in ports:
+            print(f"shift SDC exception names no port of {args.top}: {name}")
+            failures += 1
+    x_nets, counts = unobserved_nets(instances, x_pins)
+    for pattern, count in counts.items():
+        print(f"held at X while shifting: {count} nets on {pattern}")
+        if count == 0:
+            print(f"shift SDC exception matches no pin: {pattern}")
+            failures += 1
+    print(f"held at X while shifting: inputs {' '.join(x_inputs) or 'none'}")
+    print(f"not observed while shifting (outputs): {' '.join(x_outputs) or 'none'}")
+
+write_bench(args.bench, args.top, ports, expected, set(x_inputs), x_nets)
 print("CHAIN TRACE: " + ("PASS" if failures == 0 else f"FAIL, {failures} differences"))
 sys.exit(1 if failures else 0)

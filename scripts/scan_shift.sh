@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a level: scripts/scan_shift.sh LEVEL DATABASE STITCH_LOG [CASE]
 # Exit status 0 on PASS, 1 when a chain fails, 2 when the run itself fails.
+# Every input and pin that the level's shift SDC (or SCAN_SHIFT_SDC) leaves
+# untimed for hold is held at X through the shift, so a pass shows that no
+# chain depends on what arrives there.
 set -uo pipefail
 
 level=$1
@@ -41,8 +44,11 @@ yosys -q -p "${liberty[*]} write_verilog -noattr $build/cells.v" > "$build/cells
   { tail -5 "$build/cells.log"; fail_run "cell models not written"; }
 
 # chains in the netlist against the stitch log
+# The inputs and pins of the shift SDC's hold false paths are held at X.
+sdc=${SCAN_SHIFT_SDC:-$root/constraints/$level.shift.sdc}
+[ -r "$sdc" ] || fail_run "$sdc not found"
 python3 "$root/scripts/scan_chains.py" "$build/netlist.v" "$stitch_log" --top "$level" \
-  --bench "$build/scan_bench.svh"
+  --bench "$build/scan_bench.svh" --sdc "$sdc"
 trace_status=$?
 [ $trace_status -le 1 ] || fail_run "chain trace did not run"
 
