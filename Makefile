@@ -189,9 +189,9 @@ model:
 bench:
 	$(SIGNOFF) run signoff/cagg.toml --only lock,design,bench --out build/signoff/bench
 
-# The bench passes, so mutants join the landing check.
+# The bench passes, so mutants and coverage join the landing check.
 bench-mutants:
-	$(SIGNOFF) run signoff/cagg.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run signoff/cagg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # CI places only the partition; the top is checked by check-floorplan.
 ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad \

@@ -43,6 +43,16 @@ module cagg_axi_write (
   output logic         axi_bready
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int QUEUE_DEPTH = 4;
 
   assign axi_awlen   = 8'd63;
@@ -364,7 +374,7 @@ module cagg_axi_write (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (!(axi_bvalid && axi_bready && outstanding_q == 2'd0 && !address_issue));
     end
   end

@@ -18,6 +18,16 @@ module cagg_dedup (
   output logic         verdict_duplicate
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] PHASE_SETUP = 2'd0;
   localparam logic [1:0] PHASE_READ  = 2'd1;
   localparam logic [1:0] PHASE_WRITE = 2'd2;
@@ -314,7 +324,7 @@ module cagg_dedup (
 
   // Descriptors must come at least 3 cycles apart
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (!(waiting_valid_q && !take_waiting && arrival));
       assert (!(release_valid && !age_pop && age_count_q == 5'(AGE_DEPTH)));
     end

@@ -29,6 +29,16 @@ module cagg_merge (
   output logic [7:0]   port_alive_status
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int PORTS = 8;
 
   // a < b over 32 bits as a tree of (less, equal) pairs, five levels deep, so
@@ -325,7 +335,7 @@ module cagg_merge (
     assign port_alive_status[p] = alive_status_q;
 
     // a full window never takes a key
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
                      !(key_in && head_valid_q && (ahead_valid_q == 2'b11) && !pop));
 
   end
@@ -460,13 +470,13 @@ module cagg_merge (
   for (genvar p = 0; p < PORTS; p++) begin : g_order
     for (genvar q = 0; q < PORTS; q++) begin : g_other
       if (p != q) begin : g_check
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
                          !grant_q[p] || !$past(active[q], 2)
                          || ($past(key[p], 2) < $past(key[q], 2))
                          || ((p < q) && ($past(key[p], 2) == $past(key[q], 2))));
       end
     end
-    assert property (@(posedge clk) disable iff (!rst_n) !grant_q[p] || $past(head_valid[p], 2));
+    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !grant_q[p] || $past(head_valid[p], 2));
   end
 
 endmodule

@@ -36,6 +36,16 @@ module cagg_packer (
   output logic         duplicate
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   localparam int SKID_DEPTH    = 8;
   localparam int RELEASE_DEPTH = 16;
   localparam int VERDICT_DEPTH = 4;
@@ -565,7 +575,7 @@ module cagg_packer (
   // a release, release units match the descriptor, and the half-word load is
   // the emit decision
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assert_armed) begin
       assert (!(skid_push && !skid_pop && skid_count_q == 4'(SKID_DEPTH)));
       assert (!(verdict_push && !verdict_pop && verdict_count_q == 3'(VERDICT_DEPTH)));
       assert (release_count_q != 5'(RELEASE_DEPTH));

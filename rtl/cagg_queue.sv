@@ -24,6 +24,16 @@ module cagg_queue #(
   output logic [255:0] read_data
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // The grant from the merge only feeds a flop, so it has a whole cycle to
   // cross the queue band.
   localparam int DELAY = PORT / 2 + 1;
@@ -456,9 +466,9 @@ module cagg_queue #(
   assign read_data  = ({256{release_emit}} & head_descriptor) | ({256{word_data_q}} & read_word_q);
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(key_valid && mark_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_emit && (buffer_count_q == 2'd0)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_prefetch_q && (buffer_count_q == 2'd3) && !release_emit));
-  assert property (@(posedge clk) disable iff (!rst_n) !(start_reads && (release_left_q != 7'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(key_valid && mark_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(release_emit && (buffer_count_q == 2'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(word_prefetch_q && (buffer_count_q == 2'd3) && !release_emit));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(start_reads && (release_left_q != 7'd0)));
 
 endmodule

@@ -20,6 +20,16 @@ module cagg_read_bus_stage (
   output logic [255:0] downstream_data
 );
 
+  // Assertions hold from the first reset on. Nothing else reads this flag,
+  // so synthesis drops it.
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // At most one source drives at a time and idle sources drive zero, so the
   // bus is a plain OR.
   always_ff @(posedge clk) begin
@@ -39,7 +49,7 @@ module cagg_read_bus_stage (
   end
 
   // one source at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
                    !((upstream_valid && even_valid) || (upstream_valid && odd_valid) || (even_valid && odd_valid)));
 
 endmodule
