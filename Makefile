@@ -59,6 +59,10 @@ PORT_ECO_FLOW = $(PORT_FLOW) FLOW_VARIANT=eco
 PORT_ECO_RESULTS = build/flow/cagg_port/results/asap7/cagg_port/eco
 
 eco-port: final-port
+	$(MAKE) $(PORT_ECO_RESULTS)/6_final.odb
+
+$(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/cagg_port/eco_shift.tcl \
+  flow/cagg_port/eco_route.tcl
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
@@ -90,14 +94,15 @@ check-port: place-port
 	sed -n '/=== summary/,/=== worst/p' $(PORT_LOGS)/report_func.log
 
 # Abstract of the partition for the top: LEF and one Liberty view a corner,
-# each written in a session of its own. VIEW_SOURCE names the stage database,
-# the routed one unless given.
+# each written in a session of its own. VIEW_SOURCE names the stage database:
+# by default the routed one after its ECO, a 3_ stage from the base run.
 VIEW_SOURCE ?= 6_final
+VIEW_PLACED = $(filter 3_%,$(VIEW_SOURCE))
 views-port:
-	$(MAKE) $(if $(filter 3_%,$(VIEW_SOURCE)),place-port,final-port)
+	$(MAKE) $(if $(VIEW_PLACED),place-port,eco-port)
 	mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
-	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  $(if $(VIEW_PLACED),$(PORT_FLOW),$(PORT_ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SOURCE=$(VIEW_SOURCE) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
