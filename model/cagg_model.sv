@@ -789,6 +789,12 @@ package cagg_model;
               pending[p][i].fate = FATE_STALE;
               pending[p][i].why = "not written before the core reset";
             end else begin
+              // The record may not be committed yet, so its sure count in CAPTURED
+              // from the frame's end becomes a possible one.
+              if (pending[p][i].fate == FATE_WRITTEN && pending[p][i].counted && pending[p][i].epoch == epoch[p]) begin
+                port_low[p][CAPTURED]--;
+                eligible_low[p]--;
+              end
               pending[p][i].fate = FATE_OPTIONAL;
               pending[p][i].why = "core reset soon after its end";
               pending[p][i].relaxed = 1;
