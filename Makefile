@@ -238,6 +238,24 @@ scan-shift-exception-bad:
 	  scripts/scan_shift.sh cagg_port $(SCAN_PORT_ODB) $(SCAN_PORT_LOG); test $$? -eq 1
 	@echo "scan shift failed with a hold false path on chain inputs, as it must"
 
+# Scan shift through every chain of the placed top, the partition chains
+# included, with the partition netlist from SCAN_PORT_ODB and SCAN_PORT_LOG.
+# A run takes about 25 minutes in Icarus, so ci does not include it.
+.PHONY: scan-shift-top scan-shift-top-bad
+
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+SCAN_TOP_LOG ?= $(TOP_LOGS)/3_3_place_gp.log
+SCAN_SHIFT_TOP = SCAN_PORT_ODB=$(SCAN_PORT_ODB) SCAN_PORT_LOG=$(SCAN_PORT_LOG) \
+  scripts/scan_shift.sh cagg $(SCAN_TOP_ODB) $(SCAN_TOP_LOG)
+
+scan-shift-top:
+	$(SCAN_SHIFT_TOP)
+
+# The shift must fail with a top chain and a partition chain crossed.
+scan-shift-top-bad:
+	$(SCAN_SHIFT_TOP) tests/cases/scan_shift_top_swap_link.tcl; test $$? -eq 1
+	@echo "scan shift of the top failed with a top and a partition chain crossed, as it must"
+
 # Physical reports
 # Each session keeps its log in REPORTS and shows its report and any error.
 # They read the routed databases unless PORT_ODB, TOP_ODB or PORT_CTS_ODB
