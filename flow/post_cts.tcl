@@ -83,7 +83,10 @@ proc buffer_loads {net name x y} {
 # Insertion targets
 # The tree builder gives the shortest tree it can. Each clock listed gets a
 # chain of buffers at its port, so that its mean insertion at the slow corner
-# meets the level's target.
+# meets the level's target. One stage is put in for every clock and measured,
+# then the rest at once, since each parasitics estimate of a large level takes
+# about 20 s.
+set chains {}
 foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : {}}] {
   set bterm [$block findBTerm [get_name [lindex [[sta::find_clock $clock] sources] 0]]]
   set port_net [$bterm getNet]
@@ -91,15 +94,26 @@ foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(C
   set y [[$bterm getBBox] yMin]
   set before [clock_mean $clock]
   set stages 0
-  set step 0
-  while {$stages < 40} {
-    set now [clock_mean $clock]
-    if {$stages == 1} { set step [expr {$now - $before}] }
-    if {$step > 0 && $target - $now < $step / 2} break
-    buffer_loads $port_net clock_delay_${clock}_$stages $x $y
-    incr stages
-    estimate_parasitics -placement
+  if {$before < $target} {
+    buffer_loads $port_net clock_delay_${clock}_0 $x $y
+    set stages 1
   }
+  dict set chains $clock [list $target $port_net $x $y $before $stages]
+}
+estimate_parasitics -placement
+dict for {clock chain} $chains {
+  lassign $chain target port_net x y before stages
+  if {$stages == 0} continue
+  set step [expr {[clock_mean $clock] - $before}]
+  set more [expr {$step > 0 ? max(0, round(($target - $before) / $step) - 1) : 0}]
+  for {set stage 1} {$stage <= $more} {incr stage} {
+    buffer_loads $port_net clock_delay_${clock}_$stage $x $y
+  }
+  dict set chains $clock [list $target $port_net $x $y $before [expr {1 + $more}]]
+}
+estimate_parasitics -placement
+dict for {clock chain} $chains {
+  lassign $chain target port_net x y before stages
   puts [format "clock %s: %d delay stages, mean insertion %.1f -> %.1f ps at the slow corner (target %s)" \
     $clock $stages $before [clock_mean $clock] $target]
 }
@@ -133,6 +147,7 @@ proc block_insertion {lib_file pin} {
 }
 
 if {[info exists cts_detached]} {
+  set taps {}
   set reach [expr {[info exists ::env(CTS_EARLY_TAP_REACH_UM)] ? $::env(CTS_EARLY_TAP_REACH_UM) : 60.0}]
   set block_views [expr {[info exists ::env(CTS_BLOCK_VIEWS)] ? $::env(CTS_BLOCK_VIEWS) : {}}]
   foreach entry $cts_detached {
@@ -206,6 +221,8 @@ if {[info exists cts_detached]} {
 
     # The few nets that look best are tried in turn, since the wire to the
     # buffer and the buffer's own delay into the macro pin differ for each.
+    # Every pin takes its next candidate in the same round, with one estimate
+    # a round.
     set name clock_tap_[string map {. _ / _} $pin_name]
     set buffer [odb::dbInst_create $block $clock_buffer $name]
     set output [odb::dbNet_create $block ${name}_out]
@@ -219,24 +236,51 @@ if {[info exists cts_detached]} {
       set guess [expr {[clock_latency $clock $driver] + 0.5 * $near + 30.0}]
       lappend ranked [list [expr {abs($guess - $goal)}] $net]
     }
-    set best ""
-    foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
-      set net [lindex $item 1]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set macro [clock_latency $clock [sta::find_pin $pin_name]]
-      puts [format "  %s from %s: %.1f ps" $pin_name [$net getName] $macro]
-      if {$best eq "" || abs($macro - $goal) < [lindex $best 0]} {
-        set best [list [expr {abs($macro - $goal)}] $net $macro]
+    set tries [lmap item [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $item 1}]
+    [$buffer findITerm A] connect [lindex $tries 0]
+    lappend taps [dict create pin $pin_name clock $clock buffer $buffer tries $tries goal $goal \
+      registers $registers count [llength $latencies] offset $offset best {}]
+  }
+
+  for {set round 0} {$round < 4} {incr round} {
+    foreach tap $taps {
+      set tries [dict get $tap tries]
+      if {$round > 0 && $round < [llength $tries]} {
+        set buffer [dict get $tap buffer]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $tries $round]
       }
     }
-    lassign $best error tap_net macro
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
-    puts [format "clock %s: %s tapped from %s, %.1f ps, %.1f ps ahead of its %d registers (goal %.1f)" \
-      $clock $pin_name [$tap_net getName] $macro [expr {$registers - $macro}] [llength $latencies] $offset]
+    set updated {}
+    foreach tap $taps {
+      if {$round < [llength [dict get $tap tries]]} {
+        set net [lindex [dict get $tap tries] $round]
+        set macro [clock_latency [dict get $tap clock] [sta::find_pin [dict get $tap pin]]]
+        puts [format "  %s from %s: %.1f ps" [dict get $tap pin] [$net getName] $macro]
+        set error [expr {abs($macro - [dict get $tap goal])}]
+        set best [dict get $tap best]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          dict set tap best [list $error $net $macro]
+        }
+      }
+      lappend updated $tap
+    }
+    set taps $updated
+  }
+
+  foreach tap $taps {
+    set buffer [dict get $tap buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex [dict get $tap best] 1]
+  }
+  estimate_parasitics -placement
+  foreach tap $taps {
+    set clock [dict get $tap clock]
+    set macro [clock_latency $clock [sta::find_pin [dict get $tap pin]]]
+    puts [format "clock %s: %s tapped from %s, %.1f ps, %.1f ps ahead of its %d registers (lead wanted %.1f)" \
+      $clock [dict get $tap pin] [[lindex [dict get $tap best] 1] getName] $macro \
+      [expr {[dict get $tap registers] - $macro}] [dict get $tap count] [dict get $tap offset]]
   }
 }
 
