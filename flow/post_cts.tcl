@@ -164,25 +164,32 @@ if {[info exists cts_detached]} {
     set x [[$iterm getBBox] xCenter]
     set y [[$iterm getBBox] yCenter]
 
-    # Registers on the macro's inputs in this clock
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      lappend inputs [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+    # Registers on the macro's inputs in this clock. A hardened block takes
+    # inputs from all over the level, so it is lined up with the mean of all
+    # the clock's registers.
+    if {[dict exists $block_views $master]} {
+      set registers [clock_mean $clock]
+      set latencies [list $registers]
+    } else {
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        lappend inputs [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+      }
+      set latencies {}
+      sta::worst_slack_cmd max
+      foreach start [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+        set start [sta::find_pin [get_full_name $start]/CLK]
+        if {$start eq "NULL" || ![get_property $start is_register_clock]} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise 1]
+        if {![dict exists $arrival $clock]} continue
+        lappend latencies [clock_latency $clock $start]
+      }
+      if {![llength $latencies]} {
+        utl::error FLW 30 "$pin_name: no register of $clock drives the macro"
+      }
+      set registers [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     }
-    set latencies {}
-    sta::worst_slack_cmd max
-    foreach start [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
-      set start [sta::find_pin [get_full_name $start]/CLK]
-      if {$start eq "NULL" || ![get_property $start is_register_clock]} continue
-      set arrival [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise 1]
-      if {![dict exists $arrival $clock]} continue
-      lappend latencies [clock_latency $clock $start]
-    }
-    if {![llength $latencies]} {
-      utl::error FLW 30 "$pin_name: no register of $clock drives the macro"
-    }
-    set registers [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set goal [expr {$registers - $offset}]
 
     # Tree nets within reach of the pin, through buffers from the port
@@ -291,10 +298,17 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
 }
 
 # Port budgets against the built tree, then repair
+# Setup is repaired with scan_en held at 0, since the shift paths run at the
+# scan clock's period. Hold is repaired with scan_en free, so that the shift
+# paths between trees get their buffers too, and the later stages keep that.
 set ::clock_tree_built 1
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
+repair_timing_helper -setup
+set ::env(FLOW_SCAN_EN_FREE) 1
+source $::env(FLOW_SDC)
+repair_timing_helper -hold
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : {}}]
 check_placement -verbose
 global_connect

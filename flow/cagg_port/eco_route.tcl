@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_PROJECT)/constraints/cagg_port.func.sdc
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -92,11 +93,47 @@ foreach name $changed {
     dict set touched [$net getName] $net
   }
 }
+
+# So are the nets of the cells beside them. A new cell can take the access
+# point of a neighbour's pin, and the detailed router then stops on that pin
+# (DRT-1231) although its net was not touched.
+set bin [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set margin [expr {$dbu / 2}]
+set neighbours 0
+foreach name $changed {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach inst [dict get $bins "$bx,$by"] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco nets: [dict size $touched]"
+puts "eco nets: [dict size $touched], $neighbours of them on neighbouring cells"
 
 global_route -end_incremental
 
