@@ -71,9 +71,9 @@ $(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/cagg_port/eco_
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Picture of the routed partition for the documents
-image-port-routed: final-port
+image-port-routed: eco-port
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(PORT_RESULTS)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(PORT_ECO_RESULTS)/6_final.odb \
 	  IMAGE=doc/images/cagg_port_routed.png WIDTH=300 \
 	  openroad -no_init -no_splash -exit -threads 1 flow/save_routed_image.tcl > /dev/null
 	convert doc/images/cagg_port_routed.png -colors 32 PNG8:doc/images/cagg_port_routed.png

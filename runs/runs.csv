@@ -13,3 +13,4 @@ cagg-04,cagg,3_place,-145.2,-16876,-13.8,4.30% tiles,not run,103466
 cagg_port-07,cagg_port,6_final (ECO),+25.3,0,+11.5,not read,0,3988
 cagg-05,cagg,3_place,-172.7,-72135,-13.9,not read,not run,103561
 cagg-06,cagg,3_place,+1.1,0,-14.0,weighted congestion 1.11,not run,103283
+cagg_port-08,cagg_port,6_final (ECO),+5.7,0,+6.7,not read,0,3464
