@@ -309,6 +309,6 @@ repair_timing_helper -setup
 set ::env(FLOW_SCAN_EN_FREE) 1
 source $::env(FLOW_SDC)
 repair_timing_helper -hold
-detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : {}}]
+detailed_placement {*}[expr {[info exists ::env(FLOW_DETAIL_PLACEMENT_ARGS)] ? $::env(FLOW_DETAIL_PLACEMENT_ARGS) : {}}]
 check_placement -verbose
 global_connect

@@ -42,6 +42,9 @@ export PLACE_DENSITY = 0.60
 # The AXI register bank crowds its pins, and the detailed placer's stock reach
 # of 500 sites and 100 rows left four of its flops unplaced (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+# The clock tree step drops the placement stage's settings, so its hook reads
+# the same reach under a name of the project's own.
+export FLOW_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/post_detail_place.tcl
 
 # Clock tree
