@@ -59,6 +59,3 @@ export CTS_EARLY_TAP_PS = 50
 export CTS_BLOCK_VIEWS = cagg_port $(PORT_VIEWS)/cagg_port_slow.lib
 export CTS_EARLY_TAP_REACH_UM = 150
 export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port)_clk 350)
-# Five clock gates feed 395 of the registers. Without level balancing their
-# branches came out apart from the rest, and core_clk spread over 168 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
