@@ -141,7 +141,7 @@ module cagg_axi_write (
   // The queue entry write enables are decoded a cycle ahead, with one copy per
   // 64-bit slice to keep the fanout of each low. Registers named *_copy_q are
   // kept apart by the synthesis flow.
-  logic [3:0][QUEUE_DEPTH-1:0] queue_enable_copy_q;
+  logic [4*QUEUE_DEPTH-1:0] queue_enable_copy_q;
   logic [1:0] queue_write_next;
 
   assign queue_write_next = queue_write_q + {1'b0, land};
@@ -149,7 +149,7 @@ module cagg_axi_write (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_enable_copy_q[k][i] <= read1_valid_q & (queue_write_next == 2'(i));
+        queue_enable_copy_q[k*QUEUE_DEPTH + i] <= read1_valid_q & (queue_write_next == 2'(i));
       end
     end
   end
@@ -157,11 +157,11 @@ module cagg_axi_write (
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int k = 0; k < 4; k++) begin
-        if (queue_enable_copy_q[k][i]) begin
+        if (queue_enable_copy_q[k*QUEUE_DEPTH + i]) begin
           queue_data_q[i][64*k +: 64] <= land_data[64*k +: 64];
         end
       end
-      if (queue_enable_copy_q[0][i]) begin
+      if (queue_enable_copy_q[i]) begin
         queue_last_q[i] <= land_last;
       end
     end

@@ -99,10 +99,11 @@ module cagg_packer (
 
   // Head word source, decoded a cycle ahead
   // Bits 0 to 7 of each select pick a skid entry and bit 8 the word on the read
-  // bus. There is one copy per 64-bit slice to keep the fanout low; registers
+  // bus. There is one copy per 64-bit slice to keep the fanout low, side by
+  // side in one vector that Icarus can index with a variable; registers
   // named *_copy_q are kept apart by the synthesis flow. No reset is needed,
   // because the queue is empty from the first reset cycle on.
-  logic [3:0][SKID_DEPTH:0] head_source_copy_q;
+  logic [4*(SKID_DEPTH+1)-1:0] head_source_copy_q;
   logic [2:0]   skid_read_next;
   logic [3:0]   skid_count_next;
   logic [255:0] head_next;
@@ -115,24 +116,24 @@ module cagg_packer (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        head_source_copy_q[k][i] <= (skid_count_next != 4'd0) & (skid_read_next == 3'(i));
+        head_source_copy_q[k*(SKID_DEPTH+1) + i] <= (skid_count_next != 4'd0) & (skid_read_next == 3'(i));
       end
-      head_source_copy_q[k][SKID_DEPTH] <= (skid_count_next == 4'd0);
+      head_source_copy_q[k*(SKID_DEPTH+1) + SKID_DEPTH] <= (skid_count_next == 4'd0);
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      head_next[64*k +: 64] = {64{head_source_copy_q[k][SKID_DEPTH]}} & record_data[64*k +: 64];
+      head_next[64*k +: 64] = {64{head_source_copy_q[k*(SKID_DEPTH+1) + SKID_DEPTH]}} & record_data[64*k +: 64];
       for (int i = 0; i < SKID_DEPTH; i++) begin
-        head_next[64*k +: 64] = head_next[64*k +: 64] | ({64{head_source_copy_q[k][i]}} & skid_data_q[i][64*k +: 64]);
+        head_next[64*k +: 64] = head_next[64*k +: 64] | ({64{head_source_copy_q[k*(SKID_DEPTH+1) + i]}} & skid_data_q[i][64*k +: 64]);
       end
     end
-    head_first_next = head_source_copy_q[0][SKID_DEPTH] & record_first;
-    head_last_next  = head_source_copy_q[0][SKID_DEPTH] & record_last;
+    head_first_next = head_source_copy_q[SKID_DEPTH] & record_first;
+    head_last_next  = head_source_copy_q[SKID_DEPTH] & record_last;
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      head_first_next = head_first_next | (head_source_copy_q[0][i] & skid_first_q[i]);
-      head_last_next  = head_last_next | (head_source_copy_q[0][i] & skid_last_q[i]);
+      head_first_next = head_first_next | (head_source_copy_q[i] & skid_first_q[i]);
+      head_last_next  = head_last_next | (head_source_copy_q[i] & skid_last_q[i]);
     end
   end
 
