@@ -7,8 +7,9 @@ partition's views came later). The SRAM and partition clock pins are taken
 off before the tree and tapped after it (flow/post_cts.tcl): the SRAMs 50 ps
 ahead of the registers that drive them, each partition pin ahead by the
 partition's own insertion in its slow view (222 ps for core_clk, 284 ps for
-rx_clk). core_clk was built to 600 ps and each rxN_clk to 350 ps. None of
-the trials reached a saved database.
+rx_clk). core_clk was built to 600 ps and each rxN_clk to 350 ps. The
+fourth trial saved its database (4_cts.odb, flow of 74d6738, 61 min on 8
+threads).
 
 ======= ============================================= ===================================
 trial   change                                        result
@@ -22,7 +23,9 @@ cts2    stages and taps in rounds, one estimate       setup -36.0 ps after repai
 cts3    setup repaired with scan_en held, hold with   setup -27.1 ps over 112 endpoints;
         it free; partitions lined up with the         697 hold buffers, hold still
         clock's mean                                  -164.9 ps; DPL-0036 again
-cts4    legalization reach of the placement stage     running
+cts4    legalization reach of the placement stage     setup -27.1 ps over 112 endpoints;
+                                                      697 hold buffers, hold -136.2 ps
+                                                      at a scan link; legalized
 ======= ============================================= ===================================
 
 What the trees gave at the slow corner (cts3, before repair):

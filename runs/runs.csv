@@ -14,3 +14,4 @@ cagg_port-07,cagg_port,6_final (ECO),+25.3,0,+11.5,not read,0,3988
 cagg-05,cagg,3_place,-172.7,-72135,-13.9,not read,not run,103561
 cagg-06,cagg,3_place,+1.1,0,-14.0,weighted congestion 1.11,not run,103283
 cagg_port-08,cagg_port,6_final (ECO),+5.7,0,+6.7,not read,0,3464
+cagg-07,cagg,4_cts (trial cts4),-27.1,-971,-136.2,not read,not run,not read
