@@ -22,15 +22,16 @@ current RTL, mended by a scripted ECO and run through the full sign-off: SIGNOFF
 OPEN, with every miss in signoff/pending. The top meets its placed setup target
 on every clock; its clock tree has been built in trial runs, and its routing
 and full sign-off have not been run. The figures below come from the runs
-named, on the commits named; `runs/` has a record of each.
+named, on the commits named; `runs/` has a record of each. A run of `.ci/run`
+from a clean checkout of 7ccad11 passed its 13 steps in 32 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, all runs | pass | 24 of 24 items pass | signoff bench (0f8e8bd) |
-| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench (0f8e8bd) |
-| drops at line rate, 64-byte frames | 0 | 0 | signoff bench (0f8e8bd) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | signoff mutants (3d33f79) |
-| coverage | 90% of lines and of branches | 98.4% of lines, 97.8% of branches | signoff coverage (11706a7) |
+| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (7ccad11) |
+| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (7ccad11) |
+| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (7ccad11) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | signoff mutants in .ci/run (7ccad11) |
+| coverage | 90% of lines and of branches | 98.4% of lines, 97.9% of branches | signoff coverage in .ci/run (7ccad11) |
 | protocol models | no error, under 5 min each | release 11.7 M states, liveness 4.5 M, duplicate pipeline 0.27 M: all pass | make model (194ebe0) |
 | partition instances | about 22,000 | 23,043 placed (21,949 after synthesis), RULES = 4 | cagg_port-08 (1096098) |
 | partition utilization | 55% | 54.2% placed, 59.0% routed, on 45.36 x 162 um | cagg_port-08 (1096098) |
@@ -44,10 +45,11 @@ named, on the commits named; `runs/` has a record of each.
 | SLVT share | at most 35% | partition 3.3% placed, top 1.8% placed | cagg_port-08, cagg-06 |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
 | scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
-| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (65556e7) |
-| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (65556e7) |
+| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (7ccad11) |
+| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (7ccad11) |
 | top logic checks | pass | structure 7 of 7, crossings 14 of 14, rtl 6 of 6 on the placed top | signoff --only (4740654) |
-| top clock trees, routing, hold, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | clock tree in trial runs (cagg-07), not routed | |
+| top clock trees | core_clk 600 ps, skew 100 ps; rx_clk 350 ps, skew 80 ps | core_clk 597 ps, spread 177 ps; rx clocks 338 to 341 ps, spread 61 ps; after repair setup -27.1 ps, hold -136.2 ps | cagg-07, trial cts4 (74d6738) |
+| top routing, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
 Open items:
 
@@ -80,6 +82,10 @@ Open items:
   port's FIFO at its reset can come out late (Lemvig-CAGG protocol models).
 - The bench cannot show the 134 ms ageing of duplicate-table entries; the
   duplicate-pipeline model covers it.
+- Mutant survivors with no better test yet: among them a new one since
+  7ccad11, bit 2 of the register port's target inverted where it picks the
+  request toggle that an acknowledge answers (cagg_regs), and the merge's
+  idle-advance and compare-tree survivors listed in the CI log.
 
 ## Documents
 
