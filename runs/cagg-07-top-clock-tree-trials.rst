@@ -70,3 +70,8 @@ are late.
 
 Each trial took about an hour on 8 threads, most of it in the taps (finding
 the input registers of each SRAM) and in the repairs.
+
+Global routing of the cts4 database was started on 8 threads. After 24
+minutes it was still in the router's extra iterations to remove overflow (6
+of 30 done), so the top's congestion after the tree is not known yet; it
+needs the gate taps above before it is worth routing in detail.
