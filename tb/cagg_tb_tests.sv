@@ -26,6 +26,7 @@ package cagg_tb_tests;
     bit [31:0] first_data;
     bit first_error;
     longint unsigned carry_count;
+    int last_rule[PORTS];
 
     function new();
       core_release_ns = 0;
@@ -1433,6 +1434,8 @@ package cagg_tb_tests;
       if (first_failed || second_failed || first != 104 || second != 33)
         mismatch($sformatf("back-to-back reads gave %h and %h, expected 104 and 33", first, second));
 
+      access_history();
+
       // a port in reset
       rx_reset_n[2] = 0;
       scoreboard.rx_reset(2, $realtime);
@@ -1515,6 +1518,78 @@ package cagg_tb_tests;
       expect_config(rule_address(4, 2, RULE_VALUE));
       expect_config(port_address(1, OFFSET_SNAP));
       note($sformatf("the longest register access took %0d cfg_clk cycles", longest_access));
+    endtask
+
+    // Every read of a port must return that port's own data, whatever the accesses to
+    // the other ports have been. The RULE_VALUE registers hold a value unique to port
+    // and rule, and each read of a port goes to another rule than the read before, so
+    // an answer from another port or an old answer shows. Some reads are made while the
+    // port's clock pauses for 20 cfg_clk cycles, well inside the 256-cycle timeout, so
+    // they must wait for the port and then complete.
+    task automatic access_history();
+      int counts[PORTS] = '{3, 6, 1, 4, 0, 5, 2, 7};
+
+      // distinct values
+      for (int p = 0; p < PORTS; p++)
+        for (int rule = 0; rule < RULES; rule++)
+          write_register(rule_address(p, rule, RULE_VALUE), {4'hA, 4'(p), 4'(rule), 20'($urandom())});
+
+      // odd counts on port 0, none on port 4, then the reverse
+      history_reads(0, 3);
+      paused_read(0);
+      paused_read(4);
+      history_reads(4, 3);
+      paused_read(4);
+      paused_read(0);
+      history_reads(0, 1);
+      paused_read(4);
+
+      // a different count on every port, interleaved
+      for (int round = 0; round < PORTS; round++)
+        for (int p = 0; p < PORTS; p++)
+          if (round < counts[p])
+            history_reads(p, 1);
+      for (int p = 0; p < PORTS; p++)
+        paused_read(p);
+      for (int p = PORTS - 1; p >= 0; p--) begin
+        history_reads(p, p + 1);
+        paused_read(p);
+      end
+      for (int p = 0; p < PORTS; p++)
+        paused_read(p ^ 4);
+    endtask
+
+    task automatic history_reads(int port, int count);
+      for (int k = 0; k < count; k++) begin
+        last_rule[port] = (last_rule[port] + 1) % RULES;
+        expect_config(rule_address(port, last_rule[port], RULE_VALUE));
+      end
+    endtask
+
+    task automatic paused_read(int port);
+      bit [31:0] expected;
+      bit [31:0] data;
+      bit error;
+      int cycles;
+      bit [15:0] address;
+
+      last_rule[port] = (last_rule[port] + 1) % RULES;
+      address = rule_address(port, last_rule[port], RULE_VALUE);
+      void'(scoreboard.port_config[port].read((address - PORT_BASE) % PORT_STRIDE, expected));
+      rx_clock_run[port] = 0;
+      #20;
+      fork
+        reg_access(0, address, 0, data, error, cycles);
+        begin
+          #200;
+          rx_clock_run[port] = 1;
+        end
+      join
+      if (error)
+        mismatch($sformatf("read of %h with port %0d's clock paused for 200 ns ended with reg_err", address, port));
+      else if (data != expected)
+        mismatch($sformatf("read of %h with port %0d's clock paused for 200 ns gave %h, expected %h", address, port, data, expected));
+      #50;
     endtask
 
     // A rule bank keeps its values while other registers of its port are written and read.
