@@ -80,12 +80,105 @@ proc buffer_loads {net name x y} {
   return $buffer
 }
 
+# A buffer in front of one pin, placed at the pin
+proc buffer_pin {iterm name} {
+  global block clock_buffer
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  place_near $buffer [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]
+  return $buffer
+}
+
+# A chain of buffers from a clock port to one pin, one every step_um along
+# the way, up from the port first and then across. Returns the stage count.
+proc trunk {iterm port_name name step_um} {
+  global block dbu clock_buffer
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set x0 [[$bterm getBBox] xCenter]
+  set y0 [[$bterm getBBox] yCenter]
+  set x1 [[$iterm getBBox] xCenter]
+  set y1 [[$iterm getBBox] yCenter]
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set step [expr {round($step_um * $dbu)}]
+  set stage 0
+  for {set along 0} {$along < $length} {incr along $step} {
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_${stage}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_near $buffer $x $y
+    set net $output
+    incr stage
+  }
+  $iterm connect $net
+  return $stage
+}
+
+# Delay stages in front of clock pins that arrive early
+# Each entry is a dict of iterm, pin, clock, goal (ps) and name. A pin more than
+# 12 ps early (about half a stage) gets one stage, which is measured, and then
+# in two more rounds as many as fit below its goal at no less than 24 ps a
+# stage. The first stage can take load off the net before it and add little,
+# so a count from it alone overshot by 70 ps. One parasitics estimate a round.
+proc pad_pins {entries} {
+  set padding {}
+  foreach entry $entries {
+    set now [clock_latency [dict get $entry clock] [sta::find_pin [dict get $entry pin]]]
+    if {[dict get $entry goal] - $now <= 12.0} continue
+    lappend padding [dict merge $entry [dict create before $now now $now stages 0 added 1 step 24.0]]
+  }
+  for {set round 0} {$round < 3 && [llength $padding]} {incr round} {
+    set inserted 0
+    set updated {}
+    foreach entry $padding {
+      dict with entry {
+        if {$round > 0} {
+          set latest [clock_latency $clock [sta::find_pin $pin]]
+          if {$added > 0} { set step [expr {max(24.0, ($latest - $now) / $added)}] }
+          set now $latest
+          set added [expr {$goal - $now > 12.0 ? max(1, int(($goal - $now) / $step)) : 0}]
+        }
+        for {set stage $stages} {$stage < $stages + $added} {incr stage} {
+          buffer_pin $iterm ${name}_pad_$stage
+        }
+        incr stages $added
+      }
+      incr inserted [dict get $entry added]
+      lappend updated $entry
+    }
+    set padding $updated
+    if {$inserted} { estimate_parasitics -placement }
+  }
+  foreach entry $padding {
+    puts [format "clock %s: %s padded by %d stages, %.1f -> %.1f ps (goal %.1f)" \
+      [dict get $entry clock] [dict get $entry pin] [dict get $entry stages] [dict get $entry before] \
+      [clock_latency [dict get $entry clock] [sta::find_pin [dict get $entry pin]]] [dict get $entry goal]]
+  }
+}
+
 # Insertion targets
 # The tree builder gives the shortest tree it can. Each clock listed gets a
 # chain of buffers at its port, so that its mean insertion at the slow corner
 # meets the level's target. One stage is put in for every clock and measured,
-# then the rest at once, since each parasitics estimate of a large level takes
-# about 20 s.
+# then the rest in two rounds, since each parasitics estimate of a large level
+# takes about 20 s. The first stage drives the whole tree and is slower than
+# the later ones, so the second round corrects the first guess.
 set chains {}
 foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : {}}] {
   set bterm [$block findBTerm [get_name [lindex [[sta::find_clock $clock] sources] 0]]]
@@ -94,29 +187,86 @@ foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(C
   set y [[$bterm getBBox] yMin]
   set before [clock_mean $clock]
   set stages 0
-  if {$before < $target} {
+  if {$before < $target - 10.0} {
     buffer_loads $port_net clock_delay_${clock}_0 $x $y
     set stages 1
   }
-  dict set chains $clock [list $target $port_net $x $y $before $stages]
+  dict set chains $clock [dict create target $target net $port_net x $x y $y before $before \
+    last $before stages $stages added $stages]
 }
-estimate_parasitics -placement
-dict for {clock chain} $chains {
-  lassign $chain target port_net x y before stages
-  if {$stages == 0} continue
-  set step [expr {[clock_mean $clock] - $before}]
-  set more [expr {$step > 0 ? max(0, round(($target - $before) / $step) - 1) : 0}]
-  for {set stage 1} {$stage <= $more} {incr stage} {
-    buffer_loads $port_net clock_delay_${clock}_$stage $x $y
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set updated {}
+  dict for {clock chain} $chains {
+    dict with chain {
+      if {$added > 0} {
+        set now [clock_mean $clock]
+        set step [expr {max(5.0, ($now - $last) / $added)}]
+        set added [expr {max(0, round(($target - $now) / $step))}]
+        set last $now
+        for {set stage $stages} {$stage < $stages + $added} {incr stage} {
+          buffer_loads $net clock_delay_${clock}_$stage $x $y
+        }
+        incr stages $added
+      }
+    }
+    dict set updated $clock $chain
   }
-  dict set chains $clock [list $target $port_net $x $y $before [expr {1 + $more}]]
+  set chains $updated
 }
 estimate_parasitics -placement
 dict for {clock chain} $chains {
-  lassign $chain target port_net x y before stages
   puts [format "clock %s: %d delay stages, mean insertion %.1f -> %.1f ps at the slow corner (target %s)" \
-    $clock $stages $before [clock_mean $clock] $target]
+    $clock [dict get $chain stages] [dict get $chain before] [clock_mean $clock] [dict get $chain target]]
 }
+
+# Clock gates
+# The tree builder hangs a clock gate's clock pin on the macro tree, a few
+# levels from the root, and balances the short tree behind it only coarsely.
+# A gate whose registers' mean runs more than half a stage ahead of the
+# clock's mean gets delay stages in front of its clock pin.
+proc gated_registers {inst} {
+  set pins {}
+  set front [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+          foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+          continue
+        }
+        set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin ne "NULL" && [get_property $pin is_register_clock]} { lappend pins $pin }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+set gate_entries {}
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set clock_pin [sta::find_pin [$inst getName]/CLK]
+  set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {[dict size $arrival] != 1} continue
+  set clock [lindex [dict keys $arrival] 0]
+  set registers [gated_registers $inst]
+  if {![llength $registers]} continue
+  set latencies [lmap pin $registers {clock_latency $clock $pin}]
+  set lag [expr {[clock_mean $clock] - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set gate [clock_latency $clock $clock_pin]
+  puts [format "clock %s: gate %s at %.1f ps, its %d registers %.1f ps ahead of the mean" \
+    $clock [$inst getName] $gate [llength $latencies] $lag]
+  lappend gate_entries [dict create iterm [$inst findITerm CLK] pin [$inst getName]/CLK clock $clock \
+    goal [expr {$gate + $lag}] name clock_gate_delay_[string map {. _ / _ \[ _ \] _ \\ {}} [$inst getName]]]
+}
+pad_pins $gate_entries
 
 # Early macro taps
 # Each macro clock pin taken off before the tree gets a buffer of its own,
@@ -129,6 +279,25 @@ dict for {clock chain} $chains {
 # the mean of the rising min and max clock tree paths in its slow Liberty view
 # (CTS_BLOCK_VIEWS lists master and file), so that its registers line up with
 # the top's.
+proc driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [list [[$term getBBox] xCenter] [[$term getBBox] yCenter]]
+    }
+  }
+  utl::error FLW 35 "[$net getName] has no driver"
+}
+
+# The tap buffer stands at the tree net's driver, so that the tree sees one
+# more pin nearby and the long wire to the macro hangs on the buffer. Placed at
+# the macro, it loaded a low tree net with up to 150 um of wire and made every
+# register below that net late.
+proc tap_from {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  place_near $buffer {*}[driver_location $net]
+}
+
 proc block_insertion {lib_file pin} {
   set text [read [set channel [open $lib_file]]]
   close $channel
@@ -236,16 +405,18 @@ if {[info exists cts_detached]} {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    place_near $buffer $x $y
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net driver near
-      set guess [expr {[clock_latency $clock $driver] + 0.5 * $near + 30.0}]
-      lappend ranked [list [expr {abs($guess - $goal)}] $net]
+      lassign [driver_location $net] driver_x driver_y
+      set span [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      set guess [expr {[clock_latency $clock $driver] + 0.25 * $span + 25.0}]
+      lappend ranked [list [expr {abs($guess - $goal + 20.0)}] $net]
     }
     set tries [lmap item [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $item 1}]
-    [$buffer findITerm A] connect [lindex $tries 0]
-    lappend taps [dict create pin $pin_name clock $clock buffer $buffer tries $tries goal $goal \
+    tap_from $buffer [lindex $tries 0]
+    lappend taps [dict create pin $pin_name iterm $iterm port $net_name clock $clock buffer $buffer \
+      tries $tries goal $goal \
       registers $registers count [llength $latencies] offset $offset best {}]
   }
 
@@ -253,9 +424,7 @@ if {[info exists cts_detached]} {
     foreach tap $taps {
       set tries [dict get $tap tries]
       if {$round > 0 && $round < [llength $tries]} {
-        set buffer [dict get $tap buffer]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $tries $round]
+        tap_from [dict get $tap buffer] [lindex $tries $round]
       }
     }
     estimate_parasitics -placement
@@ -265,10 +434,11 @@ if {[info exists cts_detached]} {
         set net [lindex [dict get $tap tries] $round]
         set macro [clock_latency [dict get $tap clock] [sta::find_pin [dict get $tap pin]]]
         puts [format "  %s from %s: %.1f ps" [dict get $tap pin] [$net getName] $macro]
-        set error [expr {abs($macro - [dict get $tap goal])}]
+        set goal [dict get $tap goal]
+        set cost [expr {$macro <= $goal + 5.0 ? $goal - $macro : 1000.0 + $macro - $goal}]
         set best [dict get $tap best]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          dict set tap best [list $error $net $macro]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          dict set tap best [list $cost $net $macro]
         }
       }
       lappend updated $tap
@@ -277,16 +447,43 @@ if {[info exists cts_detached]} {
   }
 
   foreach tap $taps {
+    tap_from [dict get $tap buffer] [lindex [dict get $tap best] 1]
+  }
+
+  # Trunks
+  # A pin that no tree net within reach serves early enough, such as the core
+  # clock pin of a partition far from the clock port, gets a buffer chain of
+  # its own from the port, up from the port first and then across.
+  set trunks 0
+  foreach tap $taps {
+    if {[lindex [dict get $tap best] 2] - [dict get $tap goal] <= 25.0} continue
     set buffer [dict get $tap buffer]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex [dict get $tap best] 1]
+    set output [[$buffer findITerm Y] getNet]
+    set iterm [dict get $tap iterm]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set name clock_trunk_[string map {. _ / _} [dict get $tap pin]]
+    set stages [trunk $iterm [dict get $tap port] $name 80.0]
+    puts "clock [dict get $tap clock]: [dict get $tap pin] gets a trunk of $stages buffers from the port"
+    incr trunks
   }
   estimate_parasitics -placement
+
+  # Taps that arrive early get delay stages up to their goal.
+  set pad_entries {}
+  foreach tap $taps {
+    lappend pad_entries [dict create iterm [dict get $tap iterm] pin [dict get $tap pin] \
+      clock [dict get $tap clock] goal [dict get $tap goal] \
+      name clock_tap_delay_[string map {. _ / _} [dict get $tap pin]]]
+  }
+  pad_pins $pad_entries
+
   foreach tap $taps {
     set clock [dict get $tap clock]
     set macro [clock_latency $clock [sta::find_pin [dict get $tap pin]]]
-    puts [format "clock %s: %s tapped from %s, %.1f ps, %.1f ps ahead of its %d registers (lead wanted %.1f)" \
-      $clock [dict get $tap pin] [[lindex [dict get $tap best] 1] getName] $macro \
+    puts [format "clock %s: %s at %.1f ps, %.1f ps ahead of its %d registers (lead wanted %.1f)" \
+      $clock [dict get $tap pin] $macro \
       [expr {[dict get $tap registers] - $macro}] [dict get $tap count] [dict get $tap offset]]
   }
 }

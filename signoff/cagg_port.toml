@@ -111,7 +111,7 @@ reason = "request toggle of the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.heartbeat", "u_clear_reset.done", "u_fifo_read.commit_ack", "u_fifo_read.read_gray", "u_fifo_write.commit_request", "u_rx_reset.done"]
+from = ["u_capture.heartbeat", "u_clear_reset.done_q", "u_clear_reset.sync_q", "u_fifo_read.commit_ack", "u_fifo_read.read_gray", "u_fifo_write.commit_request", "u_rx_reset.done_q", "u_rx_reset.sync_q"]
 reason = "heartbeat and commit toggles, reset status flags and the Gray read pointer between rx_clk and core_clk"
 
 [[crossing]]

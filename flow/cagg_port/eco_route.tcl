@@ -60,6 +60,11 @@ foreach name $shift_cells {
 repair_timing -hold -hold_margin 15 -verbose
 report_slack "func after repair"
 
+# Slew margin
+# The rerouted nets beside the new cells came out up to 3 ps over the slew
+# limit at the fast corner, so the limit is repaired here with a margin.
+repair_design -slew_margin 20 -cap_margin 10
+
 set changed $shift_cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
