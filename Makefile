@@ -262,11 +262,11 @@ scan-shift-top-bad:
 # names another stage. With PORT_SPEF or TOP_SPEF left empty, the clock report
 # estimates parasitics from placement.
 REPORTS ?= build/reports
-PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
+PORT_ODB ?= $(PORT_ECO_RESULTS)/6_final.odb
 PORT_CTS_ODB ?= $(PORT_RESULTS)/4_cts.odb
 PORT_PLACED_ODB ?= $(PORT_RESULTS)/3_place.odb
-PORT_SPEF ?= $(PORT_RESULTS)/6_final.spef
-PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
+PORT_SPEF ?= $(PORT_ECO_RESULTS)/6_final.spef
+PORT_NETLIST ?= $(PORT_ECO_RESULTS)/6_final.v
 TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -372,3 +372,39 @@ flat-timing-bad:
 	  REPORT_SETTINGS=tests/cases/flat_timing_nine_ports.tcl \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="has no partition u_port8"; $(REPORT_BAD)
+
+# Sign-off of both levels
+# Rebuilds each level to GDS where its inputs changed, then runs the sign-off
+# command on each level and the project's own reports and simulations on the
+# routed databases. Every step runs before the target fails, and each failure
+# is named at the end.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_STEPS = signoff-port signoff-top reports four-state scan-shift-port-routed scan-shift-top-routed
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: eco-port
+	$(MAKE) views-port
+	$(MAKE) final-top
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-port:
+	$(SIGNOFF) run signoff/cagg_port.toml --out $(SIGNOFF_OUT)/cagg_port
+
+signoff-top:
+	$(SIGNOFF) run signoff/cagg.toml --out $(SIGNOFF_OUT)/cagg
+
+scan-shift-port-routed:
+	$(MAKE) scan-shift-port SCAN_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb
+
+scan-shift-top-routed:
+	$(MAKE) scan-shift-top SCAN_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb
+
+# Feed points of the top's supply nets, pasted under [power] in signoff/cagg.toml
+.PHONY: power-sources-top
+power-sources-top:
+	CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=build/power_sources_cagg.toml openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl
