@@ -604,6 +604,20 @@ flop's clock-to-output after the macro's edge. The flop-to-pin paths carry no
 logic, so they can give up that much setup. The FIFO macros in the partition
 are treated the same way, and their write masks are tied.
 
+We build the trees with the flow's tree builder and then finish them in our
+own hook. The SRAM and partition clock pins are taken off the net before the
+tree is built, because the builder would put them on a macro tree of their own.
+After the tree, each clock gets a chain of buffers at its port until its mean
+insertion meets the target. Each early pin then gets a tap buffer of its own
+on the tree net whose arrival fits its goal best. The tap buffer stands at that
+net's driver, so the long wire to the macro hangs on the tap and not on the
+tree. Placed at the macro instead, the taps loaded low tree nets with up to
+150 um of wire and spread the top's registers over 176 ps. A pin that no tree
+net within 150 um serves early enough, such as the ``core_clk`` pin of a
+partition at the west end of the row, gets a buffer chain of its own from the
+port, up the channel and then west. Pins that still arrive early get delay
+stages up to their goal.
+
 Each ``rxN_clk`` goes to its ``cagg_rx_stage`` row and into its partition,
 where the tree, the FIFO write clocks included, is 350 ps at SS with 80 ps of
 skew. The receive input budget (data valid 1.15 ns after the clock, held 60 ps)
@@ -635,6 +649,11 @@ The macro powers are 4 mW for each ``fakeram_256x128``, 3 mW for the
 ``fakeregfile_128x64``. That is 2 x 1.5 = 3 mW in each partition and
 16 x 4 + 3 + 2 x 3 = 73 mW at the top, most of it in the queue band (8 mW over
 each partition).
+
+The top is fed through its M7 supply pins. We take the chip's M8 straps to
+cross them every 21.6 um for each net, so the drop is computed with a feed
+point on each M7 strap at each such crossing. The partition is fed where the
+top's M6 straps cross its M5 supply pins.
 
 Budgets
 -------
