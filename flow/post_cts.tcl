@@ -6,7 +6,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hooks are sourced inside a procedure, and the procedures below share these.
-global block dbu clock_buffer cts_detached
+global block dbu clock_buffer cts_detached start_cache
+set start_cache {}
+
+# The port's own arrival is cached between parasitics estimates.
+proc refresh_parasitics {} {
+  global start_cache
+  set start_cache {}
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
@@ -15,6 +23,14 @@ set clock_buffer [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
 # The port's own arrival is the driving cell's, which the top replaces by its
 # tree.
 proc clock_start {clock} {
+  global block start_cache
+  if {[dict exists $start_cache $clock]} { return [dict get $start_cache $clock] }
+  set start [port_arrival $clock]
+  dict set start_cache $clock $start
+  return $start
+}
+
+proc port_arrival {clock} {
   global block
   set port [get_name [lindex [[sta::find_clock $clock] sources] 0]]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -163,7 +179,7 @@ proc pad_pins {entries} {
       lappend updated $entry
     }
     set padding $updated
-    if {$inserted} { estimate_parasitics -placement }
+    if {$inserted} { refresh_parasitics }
   }
   foreach entry $padding {
     puts [format "clock %s: %s padded by %d stages, %.1f -> %.1f ps (goal %.1f)" \
@@ -195,7 +211,7 @@ foreach {clock target} [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(C
     last $before stages $stages added $stages]
 }
 for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
+  refresh_parasitics
   set updated {}
   dict for {clock chain} $chains {
     dict with chain {
@@ -214,7 +230,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set chains $updated
 }
-estimate_parasitics -placement
+refresh_parasitics
 dict for {clock chain} $chains {
   puts [format "clock %s: %d delay stages, mean insertion %.1f -> %.1f ps at the slow corner (target %s)" \
     $clock [dict get $chain stages] [dict get $chain before] [clock_mean $clock] [dict get $chain target]]
@@ -381,6 +397,7 @@ if {[info exists cts_detached]} {
           }
           if {![$term isInputSignal]} continue
           if {![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} continue
+          if {[string match clock_tap_* [[$term getInst] getName]]} continue
           foreach output [[$term getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
           }
@@ -427,7 +444,7 @@ if {[info exists cts_detached]} {
         tap_from [dict get $tap buffer] [lindex $tries $round]
       }
     }
-    estimate_parasitics -placement
+    refresh_parasitics
     set updated {}
     foreach tap $taps {
       if {$round < [llength [dict get $tap tries]]} {
@@ -468,7 +485,7 @@ if {[info exists cts_detached]} {
     puts "clock [dict get $tap clock]: [dict get $tap pin] gets a trunk of $stages buffers from the port"
     incr trunks
   }
-  estimate_parasitics -placement
+  refresh_parasitics
 
   # Taps that arrive early get delay stages up to their goal.
   set pad_entries {}
@@ -501,7 +518,7 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
 set ::clock_tree_built 1
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 source $::env(FLOW_SDC)
-estimate_parasitics -placement
+refresh_parasitics
 repair_timing_helper -setup
 set ::env(FLOW_SCAN_EN_FREE) 1
 source $::env(FLOW_SDC)
