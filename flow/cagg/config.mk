@@ -59,3 +59,9 @@ export CTS_EARLY_TAP_PS = 50
 export CTS_BLOCK_VIEWS = cagg_port $(PORT_VIEWS)/cagg_port_slow.lib
 export CTS_EARLY_TAP_REACH_UM = 150
 export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port)_clk 350)
+
+# Global route
+# The first global route after the top's tree was still removing overflow in
+# its extra iterations after 24 minutes. It now stops after 15 and reports what
+# overflow remains, which detailed routing then has to clear.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
