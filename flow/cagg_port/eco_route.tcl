@@ -54,6 +54,13 @@ foreach name $shift_cells {
   }
 }
 
+# Setup margin in func
+# Sign-off read the q_ready paths into u_fifo_read 44 ps worse than this
+# session does (-37.8 ps against +6.6 ps in cagg_port-09), so setup is repaired
+# here with a margin that covers the difference.
+repair_timing -setup -setup_margin 50 -verbose
+report_slack "func after setup repair"
+
 # Hold margin in func
 # The top costs the partition 4 to 6 ps of hold, so the flow's 15 ps margin
 # is restored at the fast corner.
@@ -156,6 +163,28 @@ if {$unguided} {
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+
+# Nets left with violations are routed once more from scratch, their
+# neighbours' wires kept. In cagg_port-09 one write data pin of u_fifo_high
+# kept a short to VSS through all 64 iterations of both routes.
+set report [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+set violating {}
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set violating $name $net }
+}
+close $report
+if {[dict size $violating]} {
+  puts "nets with violations, routed again: [dict keys $violating]"
+  global_route -start_incremental
+  dict for {name net} $violating {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc_again.rpt \
+    -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 set open_nets {}
