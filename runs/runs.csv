@@ -15,3 +15,5 @@ cagg-05,cagg,3_place,-172.7,-72135,-13.9,not read,not run,103561
 cagg-06,cagg,3_place,+1.1,0,-14.0,weighted congestion 1.11,not run,103283
 cagg_port-08,cagg_port,6_final (ECO),+5.7,0,+6.7,not read,0,3464
 cagg-07,cagg,4_cts (trial cts4),-27.1,-971,-136.2,not read,not run,not read
+cagg_port-09,cagg_port,6_final (ECO),-37.8,not read,+11.2,not read,2 (one short),3469
+cagg-08,cagg,4_cts,-19.4,not read,-101.1,not read,not run,16241
