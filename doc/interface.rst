@@ -125,8 +125,10 @@ No port accepts a transfer while the logic behind it is in reset:
   normally.
 
 After ``core_rst_n`` rises, a port whose receive clock is stopped stays in reset
-as seen by the core (its FIFO is held empty) until its clock has run for 8
-cycles. The same holds at power-up, so stale FIFO contents are never delivered.
+as seen by the core (its FIFO is held empty) until its clock has run for at
+least 5 cycles, and leaves it within 8 cycles of its clock, plus the crossing
+into ``core_clk``. The same holds at power-up, so stale FIFO contents are never
+delivered.
 A port is reported in reset (``STATUS.PORT_IN_RESET``) while its receive reset
 is low, while that reset is still being released, and while its FIFO clear
 after a core reset is not confirmed.

@@ -81,6 +81,9 @@ specification allows:
   32 cycles is the bench's bound.
 - Every frame not yet in host memory when ``core_rst_n`` falls must never appear
   afterwards. Frames that end within 300 ns after the release may be lost.
+- A frame that starts within 8 cycles after its receive clock restarts from a stop
+  may carry the time count from before the stop and come out late. Where a run
+  sends such a frame, its lower bound is the count when the clock stopped.
 - The late flag is only accepted on frames of a port whose clock stopped or that
   was in reset shortly before, or while the time base was stopped. There the tie
   order is not checked either. A late frame must be older than the newest one
@@ -127,7 +130,7 @@ its watchdog of simulated time expires.
    ========================== ======================================================== ===== ======
    plusargs                   checks                                                   us    s
    ========================== ======================================================== ===== ======
-   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    2.2
+   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    2.1
                               at its nominal period; ``line_rate_drops``; a 3 us
                               AXI hold, then ``release_cycles_per_kiloframe``; a
                               backlog on port 0 alone
@@ -138,7 +141,7 @@ its watchdog of simulated time expires.
                               stalls, every counter; a carry of the count into
                               bit 56 in mid-traffic
    ``+test=capture +seed=2``  the same with other random choices                       37    2.1
-   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  33    2.2
+   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  33    2.0
                               8,600 and 9,000 bytes on port 0 against 64-byte line
                               rate; back-to-back 1,518 with the 586-cycle idle
                               timeout; 1,009-byte records across block ends
@@ -146,20 +149,24 @@ its watchdog of simulated time expires.
                               table index back to back, copies spread over idle
                               time, a copy held 5 us behind back-pressure,
                               ``DUP_DROP``, ``DUP_WINDOW`` 0
-   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   36    2.6
+   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   36    1.8
                               reset alone at 50 ns in traffic, the reset swept over
                               30 cycles around a frame's end and commit with frames
                               0 to 12 cycles after the release, committed frames
                               kept, frames inside a reset, an access in the first
                               cycle after the reset, random resets
-   ``+test=reset_core``       core reset alone at 50 ns in traffic (top registers      43    2.9
+   ``+test=reset_core``       core reset alone at 50 ns in traffic (top registers      46    2.1
                               reset, port registers and counters kept, ring from
                               block 0), swept over 28 cycles around a frame's end,
-                              with port 5's clock stopped, accesses during and in
-                              the first cycle after it; cfg reset in each of 16
-                              cycles of an access, held and abandoned; all resets
-                              together at 80 ns; four random reset mixes
-   ``+test=registers``        reset values, read and write, clamps, W1C, read-only     49    3.0
+                              with port 5's clock stopped, accesses during and in the
+                              first cycle after it; port 3's clock stopped over a core
+                              reset and then stepped one edge at a time
+                              (``PORT_IN_RESET`` read at each edge must clear within 8
+                              cycles, and a frame whose first beat comes at the next
+                              edge must be captured); cfg reset in each of 16 cycles
+                              of an access, held and abandoned; all resets together at
+                              80 ns; four random reset mixes
+   ``+test=registers``        reset values, read and write, clamps, W1C, read-only     49    2.9
                               and unlisted addresses, ``RULE_VALUE`` of every rule of
                               every port read back after later accesses to other
                               registers of that port, ``reg_addr[1:0]``, back-to-back
@@ -169,22 +176,22 @@ its watchdog of simulated time expires.
                               200 ns), a port in reset, timeout, stale
                               and late acknowledge, no replay after a receive reset,
                               top registers in and after a core reset
-   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port       20    1.3
+   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port       20    1.5
                               order before a carry into bit 28 and ended after it,
                               port 0 idle; detuned receive clocks, a receive clock
                               stopped in mid-frame (``PORT_ALIVE``, others keep
                               flowing), the time base stopped (``TIME_STOPPED``)
-   ``+test=framing``          a frame without an end, sop inside a frame, 63 and 64    43    2.5
+   ``+test=framing``          a frame without an end, sop inside a frame, 63 and 64    43    3.0
                               idle cycles inside a frame, stray beats, every last-beat
                               byte count, frames of 16,383, 16,384 and 20,000 bytes,
                               then 16,384 or 20,000 bytes on each of the other ports,
                               each followed by a 100-byte frame that must be captured
-   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 36    2.1
+   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 36    1.8
                               held, error responses, ``FLUSH_TIMEOUT`` (not before,
                               and after), ``RUN`` cleared, ``RING_BLOCKS`` of 1 and 2
    ========================== ======================================================== ===== ======
 
-The eleven runs took 24 s together on a machine shared with other jobs.
+The eleven runs took 23 s together on a machine shared with other jobs.
 
 Throughput figures
 ------------------

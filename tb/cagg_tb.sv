@@ -115,6 +115,9 @@ module cagg_tb;
         if (!rx_clock_run[p])
           wait (rx_clock_run[p]);
         #(rx_half[p]) rx_clk[p] = 1;
+        // a held clock stops high
+        if (rx_clock_hold[p])
+          wait (!rx_clock_hold[p]);
         #(rx_half[p]) rx_clk[p] = 0;
       end
     end

@@ -77,6 +77,7 @@ package cagg_tb_pkg;
   logic cfg_reset_n = 0;
   logic [PORTS-1:0] rx_reset_n = 0;
   logic [PORTS-1:0] rx_clock_run = '1;
+  logic [PORTS-1:0] rx_clock_hold = '0;
   logic ts_clock_run = 1;
   real rx_half[PORTS] = '{default: 1.28};
   real rx_phase[PORTS] = '{0.11, 0.42, 0.73, 1.04, 1.35, 1.66, 1.97, 2.28};

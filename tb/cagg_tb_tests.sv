@@ -1147,6 +1147,68 @@ package cagg_tb_tests;
       end
     endtask
 
+    // After a core reset with the port's clock stopped, the clock is given one rising edge
+    // at a time and held high while STATUS is read. A frame is sent as soon as the port
+    // reads out of reset, so that its first beat is taken at the very next edge.
+    task automatic stepped_clock_after_core_reset(int port);
+      bit [31:0] status;
+      longint unsigned stop_count;
+      int edges;
+      cagg_tx tx;
+
+      // committed records in the FIFO, then the clock stops
+      hold_axi(1);
+      for (int i = 0; i < 4; i++)
+        send(make_tx(port, 100));
+      wait_sent();
+      #300;
+      rx_clock_run[port] = 0;
+      #20;
+      stop_count = time_count;
+      core_reset_pulse(50.0);
+      hold_axi(0);
+      start_ring(0, 32, 300);
+      read_register(ADDR_STATUS, status);
+      if (!status[24 + port])
+        mismatch($sformatf("STATUS.PORT_IN_RESET bit %0d is clear after a core reset with its receive clock stopped", port));
+
+      // step the clock until the port reads out of reset
+      scoreboard.open_window(WINDOW_RELAXED, port, $realtime, $realtime + 5000.0);
+      rx_clock_hold[port] = 1;
+      rx_clock_run[port] = 1;
+      edges = 0;
+      while (edges < 8) begin
+        rx_edges(port, 1);
+        edges++;
+        read_register(ADDR_STATUS, status);
+        if (!status[24 + port])
+          break;
+        // release for one falling edge, held again before the next rising one
+        rx_clock_hold[port] = 0;
+        #0.5;
+        rx_clock_hold[port] = 1;
+      end
+
+      if (!status[24 + port]) begin
+        note($sformatf("port %0d out of reset after %0d receive edges", port, edges));
+        tx = make_tx(port, 100);
+        send(tx);
+        rx_clock_hold[port] = 0;
+        rx_edges(port, 1);
+        // The frame starts within 8 cycles of a stop, so it may carry the count from before it.
+        tx.frame.time_low = stop_count;
+      end else begin
+        rx_clock_run[port] = 0;
+        rx_clock_hold[port] = 0;
+        #20;
+        read_register(ADDR_STATUS, status);
+        if (status[24 + port])
+          mismatch($sformatf("port %0d still reads in reset after its clock ran for 8 cycles after a core reset", port));
+      end
+      rx_clock_run[port] = 1;
+      drain($sformatf("core reset with the clock of port %0d stepped", port));
+    endtask
+
     task automatic test_reset_core();
       bit [31:0] frames_before;
       bit [31:0] frames_after;
@@ -1229,6 +1291,7 @@ package cagg_tb_tests;
       for (int i = 0; i < 6; i++)
         send(make_tx(5, 100));
       drain("core reset with the clock of port 5 stopped");
+      stepped_clock_after_core_reset(3);
 
       // top registers fail during a core reset; an access right after it completes or fails
       fork
