@@ -11,66 +11,71 @@ hardened once and placed eight times, and the top `cagg`.
 
 <img src="doc/images/cagg_port_routed.png" alt="routed partition" width="120">
 
-The routed partition after its ECO (45.36 x 162 um, run cagg_port-08). Its
+The routed partition after its ECO (45.36 x 162 um, run cagg_port-09). Its
 placement is in doc/images/cagg_port_placed.png, and the placed top (559.9 x
-280.8 um, run cagg-06) in doc/images/cagg_placed.png.
+280.8 um, run cagg-08) in doc/images/cagg_placed.png.
 
 ## Status
 
-The design is not signed off. The partition has been routed to GDS on the
-current RTL, mended by a scripted ECO and run through the full sign-off: SIGNOFF
-OPEN, with every miss in signoff/pending. The top meets its placed setup target
-on every clock; its clock tree has been built in trial runs, and its routing
-and full sign-off have not been run. The figures below come from the runs
-named, on the commits named; `runs/` has a record of each. A run of `.ci/run`
-from a clean checkout of 7ccad11 passed its 13 steps in 32 minutes.
+The design is not signed off. The RTL is frozen at db12ce7: from then on an
+RTL change needs a reason from a report, a review or a failing test. The
+partition has been rebuilt to GDS on that RTL, mended by its scripted ECO and
+run through the full sign-off: SIGNOFF FAIL, with every miss in
+signoff/pending. The top has been placed and its clock tree built to plan on
+that RTL; its global route was running when these figures were taken, and its
+detailed route, GDS and full sign-off have not been run. The figures below
+come from the runs named, on the commits named; `runs/` has a record of each.
+A run of `.ci/run` from a clean checkout of e7d7caa passed its 13 steps in 33
+minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (7ccad11) |
-| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (7ccad11) |
-| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (7ccad11) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | signoff mutants in .ci/run (7ccad11) |
-| coverage | 90% of lines and of branches | 98.4% of lines, 97.9% of branches | signoff coverage in .ci/run (7ccad11) |
+| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (e7d7caa) |
+| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (e7d7caa) |
+| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (e7d7caa) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 26 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (e7d7caa); cagg_port-09 signoff |
+| coverage | 90% of lines and of branches | 98.4% of lines, 97.9% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (e7d7caa); cagg_port-09 signoff |
 | protocol models | no error, under 5 min each | release 11.7 M states, liveness 4.5 M, duplicate pipeline 0.27 M: all pass | make model (194ebe0) |
-| partition instances | about 22,000 | 23,043 placed (21,949 after synthesis), RULES = 4 | cagg_port-08 (1096098) |
-| partition utilization | 55% | 54.2% placed, 59.0% routed, on 45.36 x 162 um | cagg_port-08 (1096098) |
-| partition setup, SS | met | core_clk +41.2 ps placed, +5.7 ps routed after the ECO; rx_clk +1,185 ps placed | cagg_port-08 (1096098) |
-| partition hold, FF | met | func +11.1 ps, shift +6.7 ps after the ECO | cagg_port-08, signoff (60418b6) |
-| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 344 ps, skew 95.8 ps (as the sign-off measures it) | cagg_port-08, signoff (60418b6) |
-| partition DRC, LVS, IR drop | clean, clean, 1% | 0, clean, 0.21% | cagg_port-08, signoff (60418b6) |
-| partition full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; reset synchronizer crossing, RTL register matching, slew at FF (7 pins, 0.3223 ns) and the record in signoff/pending | cagg_port-08, signoff (60418b6) |
-| top instances | about 17,000 | 123,623 placed (96,553 after synthesis) | cagg-06 (11706a7) |
-| top placed setup, SS | within about 5% (about -43 ps on core_clk) | core_clk +1.1 ps, rx clocks +1,140 ps, ts_clk +1,945 ps, cfg_clk +4,465 ps | cagg-06 (11706a7) |
+| partition instances | about 22,000 | 23,016 placed (21,963 after synthesis), RULES = 4 | cagg_port-09 (db12ce7) |
+| partition utilization | 55% | 54.3% placed, 59.1% routed, on 45.36 x 162 um | cagg_port-09 (db12ce7) |
+| partition setup, SS | met | func -37.8 ps over 33 endpoints (q_ready into u_fifo_read), shift +248.6 ps | cagg_port-09 signoff (e7d7caa) |
+| partition hold, FF | met | func +13.3 ps, shift +11.2 ps | cagg_port-09 signoff (e7d7caa) |
+| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.5 ps, skew 100.3 ps (as the sign-off measures it; its clocks check passes); core_clk 274.1 ps | cagg_port-09 (e7d7caa) |
+| partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 signoff (e7d7caa) |
+| partition routing, LVS | clean | one M4 short to VSS at a register file pin (2 router markers) | cagg_port-09 signoff (e7d7caa) |
+| partition DRC, IR drop | clean, 1% | 0, 0.31% | cagg_port-09 signoff (e7d7caa) |
+| partition full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; setup, the short (routing, LVS) and RTL register matching miss, all in signoff/pending | cagg_port-09 signoff (e7d7caa) |
+| top instances | about 17,000 | 123,488 placed (96,529 after synthesis) | cagg-08 (db12ce7) |
+| top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-08 (db12ce7) |
 | SLVT share | at most 35% | partition 3.3% placed, top 1.8% placed | cagg_port-08, cagg-06 |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
 | scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
-| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (7ccad11) |
-| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (7ccad11) |
+| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (e7d7caa) |
+| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (e7d7caa) |
 | top logic checks | pass | structure 7 of 7, crossings 14 of 14, rtl 6 of 6 on the placed top | signoff --only (4740654) |
-| top clock trees | core_clk 600 ps, skew 100 ps; rx_clk 350 ps, skew 80 ps | core_clk 597 ps, spread 177 ps; rx clocks 338 to 341 ps, spread 61 ps; after repair setup -27.1 ps, hold -136.2 ps | cagg-07, trial cts4 (74d6738) |
+| top clock trees, SS | core_clk 600 ps, skew 100 ps; rx_clk 350 ps, skew 80 ps | core_clk 600.4 ps, top registers spread 89.3 ps (partition spread not yet added); partition pins within 11 ps of their lead; rx clocks 340 to 362 ps, spread 61 to 66 ps | cagg-08 (e7d7caa) |
+| top after the tree | setup and hold met | setup -19.4 ps at one endpoint; hold -101.1 ps on scan inputs of the AXI master's data registers | cagg-08 (e7d7caa) |
 | top routing, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
 Open items:
 
-- The top's clock tree is not done. In its trial runs (cagg-07) core_clk came
-  out at 597 ps mean insertion with its registers spread over 177 ps at SS,
-  against 100 ps of skew allowed, and setup after the tree ended at -27.1 ps.
-  The receive clocks were built to 338 to 339 ps with 61 ps of spread. The
-  partitions' clock pins are tapped ahead by their own insertion, two of them
-  (u_port0, u_port1) later than wanted. Routing, the top's IR drop, flat timing
-  of the routed hierarchy and the top's full sign-off follow the tree.
-- The top holds far more logic than planned: 96,553 cells after synthesis
+- The top's route and sign-off are not done. Its global route had not ended
+  its overflow iterations when these figures were taken (run cagg-08).
+- Hold at the top: the AXI master's data registers sit under one BUFx24 that
+  drives 21 leaf buffers, and they are clocked about 90 ps late. Their scan
+  inputs miss hold by up to 101 ps after the repair; an ECO with delay cells
+  on those inputs is planned.
+- The top holds far more logic than planned: 96,529 cells after synthesis
   against 17,000 (the limit's 34,000 planned cells allow 51,000). The eight
   queues take about 36,000 cells and the merge about 19,000 (28 pairwise
   64-bit compares). The sign-off's size check will fail until this is reduced.
-- The east column is used mostly along its west side, so the top's floorplan
-  can be narrowed.
-- The partition's sign-off misses (signoff/pending): the reset synchronizer's
-  applied flag is cleared by the raw reset and feeds the done flag, so the
-  crossing check takes it as a first stage; registers that synthesis merged
-  and the RTL check cannot match; and 7 pins 3 ps over the slew limit at FF
-  after the ECO.
+- The east column is used mostly along its west side (see the placement
+  picture), where the merge packs densely; the rest of the column is nearly
+  empty, and the channels between the queue SRAMs are full.
+- The partition's sign-off misses (signoff/pending): setup at SS on the paths
+  from q_ready into u_fifo_read (-37.8 ps, where the ECO session read +6.6 ps);
+  one short to VSS at a write data pin of u_fifo_high that the router leaves;
+  registers that synthesis merged and the RTL check cannot match.
 - The shift SDC's hold exceptions are shown safe by the scan shift runs, which
   hold every input and pin they name at X; the partition's own exceptions are
   applied only in the partition run.
@@ -82,10 +87,8 @@ Open items:
   port's FIFO at its reset can come out late (Lemvig-CAGG protocol models).
 - The bench cannot show the 134 ms ageing of duplicate-table entries; the
   duplicate-pipeline model covers it.
-- Mutant survivors with no better test yet: among them a new one since
-  7ccad11, bit 2 of the register port's target inverted where it picks the
-  request toggle that an acknowledge answers (cagg_regs), and the merge's
-  idle-advance and compare-tree survivors listed in the CI log.
+- Mutant survivors with no better test yet: the merge's idle-advance and
+  compare-tree survivors, and the others listed in the CI log.
 
 ## Documents
 
@@ -139,10 +142,14 @@ checks (each must be seen to fail).
 | `make reports` | hold-buffer and SLVT shares, clock insertion and skew, floorplan, flat timing |
 | `make model` | the Murphi models (outside CI; installs the Debian package rumur if missing) |
 | `make images` | the placement pictures in doc/images |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own reports and scan shift runs on the routed databases; names every step that failed |
+| `make power-sources-top` | the feed points of the top's supply nets for its `[power]` table |
 
-The full sign-off of the partition is `signoff run signoff/cagg_port.toml` on
-the database after the ECO (`make eco-port`); the items it still misses are in
-signoff/pending. The top's configuration is ready for its routed database.
+`make signoff` runs the full sign-off of each level (`signoff run
+signoff/cagg_port.toml` on the partition's database after the ECO, and
+`signoff run signoff/cagg.toml` on the routed top); the items they still miss
+are in signoff/pending. It has not yet been run to its end, since the top's
+route is not done.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
