@@ -31,7 +31,9 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
+  # The tree is routed on M5, as the flow's own estimate takes it.
   source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
