@@ -25,16 +25,16 @@ signoff/pending. The top has been placed and its clock tree built to plan on
 that RTL; its global route was running when these figures were taken, and its
 detailed route, GDS and full sign-off have not been run. The figures below
 come from the runs named, on the commits named; `runs/` has a record of each.
-A run of `.ci/run` from a clean checkout of e7d7caa passed its 13 steps in 33
+A run of `.ci/run` from a clean checkout of 3053e6d passed its 13 steps in 33
 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (e7d7caa) |
-| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (e7d7caa) |
-| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (e7d7caa) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 26 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (e7d7caa); cagg_port-09 signoff |
-| coverage | 90% of lines and of branches | 98.4% of lines, 97.9% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (e7d7caa); cagg_port-09 signoff |
+| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (3053e6d) |
+| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (3053e6d) |
+| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (3053e6d) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 26 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (3053e6d); cagg_port-09 signoff |
+| coverage | 90% of lines and of branches | 98.6% of lines, 98.0% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (3053e6d); cagg_port-09 signoff |
 | protocol models | no error, under 5 min each | release 11.7 M states, liveness 4.5 M, duplicate pipeline 0.27 M: all pass | make model (194ebe0) |
 | partition instances | about 22,000 | 23,016 placed (21,963 after synthesis), RULES = 4 | cagg_port-09 (db12ce7) |
 | partition utilization | 55% | 54.3% placed, 59.1% routed, on 45.36 x 162 um | cagg_port-09 (db12ce7) |
@@ -50,10 +50,10 @@ minutes.
 | SLVT share | at most 35% | partition 3.3% placed, top 1.8% placed | cagg_port-08, cagg-06 |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
 | scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
-| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (e7d7caa) |
-| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (e7d7caa) |
+| four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (3053e6d) |
+| early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (3053e6d) |
 | top logic checks | pass | structure 7 of 7, crossings 14 of 14, rtl 6 of 6 on the placed top | signoff --only (4740654) |
-| top clock trees, SS | core_clk 600 ps, skew 100 ps; rx_clk 350 ps, skew 80 ps | core_clk 600.4 ps, top registers spread 89.3 ps (partition spread not yet added); partition pins within 11 ps of their lead; rx clocks 340 to 362 ps, spread 61 to 66 ps | cagg-08 (e7d7caa) |
+| top clock trees | core_clk 600 ps at SS, skew 100 ps at every corner; rx_clk 350 ps, skew 80 ps | core_clk 600.4 ps at SS, top registers spread 89.3 ps, window with the partitions' registers and the SRAM pins 128.9 ps at SS, 136.3 ps at TT, 144.6 ps at FF; rx clocks 340 to 362 ps, windows 90 to 94 ps at SS (estimated parasitics) | cagg-08 (e7d7caa), make report-clocks-top (c93bce7) |
 | top after the tree | setup and hold met | setup -19.4 ps at one endpoint; hold -101.1 ps on scan inputs of the AXI master's data registers | cagg-08 (e7d7caa) |
 | top routing, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
