@@ -61,6 +61,9 @@ Open items:
 
 - The top's route and sign-off are not done. Its global route had not ended
   its overflow iterations when these figures were taken (run cagg-08).
+- The top's clock windows miss: core_clk spans 128.9 ps at SS (144.6 ps at
+  FF) once the partitions' own spread and the SRAM pins are counted, and each
+  receive clock 90 to 94 ps, its latest register a scan lock-up latch.
 - Hold at the top: the AXI master's data registers sit under one BUFx24 that
   drives 21 leaf buffers, and they are clocked about 90 ps late. Their scan
   inputs miss hold by up to 101 ps after the repair; an ECO with delay cells
