@@ -55,5 +55,32 @@ A further mutant of the partition's draw survives: ``done_q`` of the clear
 reset's synchronizer stuck at 1, which lets ``done`` rise three cycles early.
 The draws still pass (26 of 30 and 18 of 20).
 
-A second ECO (cagg_port-09c) repairs setup with a 50 ps margin and routes the
-violating nets once more; its results follow below when it has run.
+Second ECO (cagg_port-09c, eco_route.tcl of b6803f6)
+----------------------------------------------------
+
+The ECO now repairs setup in func with a 50 ps margin before the hold repair
+(49 cells resized; its own session read the q_ready paths at +52.7 ps after),
+and routes the nets that the detailed route leaves with violations once more
+from scratch. The first route ended with the same short; the second, of that
+one net, ended with 0 violations.
+
+=========================== ==================== ====================
+figure (sign-off)           cagg_port-09         cagg_port-09c
+=========================== ==================== ====================
+setup, func, SS             -37.8 ps (33)        -16.3 ps (18)
+hold, func, FF              +13.3 ps             +12.9 ps
+hold, shift, FF             +11.2 ps             +9.4 ps
+router violations, LVS      2, one short         0, clean
+clock latency / skew        340.5 / 100.3 ps     340.4 / 100.7 ps
+IR drop, power              0.31%, 17.7 mW       0.30%, 17.7 mW
+mutants                     26/30, 18/20         27/30, 18/20
+=========================== ==================== ====================
+
+Sign-off: 23 checks pass, and with the routing and LVS rows removed from
+signoff/pending the open items are setup at SS (-16.3 ps over 18 endpoints,
+all from ``q_ready`` into ``u_fifo_read.buffer_q``), the RTL register matching
+and the record. The sign-off reads these paths 69 ps worse than the ECO
+session, which reads the flow's own extraction with several corners loaded;
+the cause was not found. The new bench test kills the reset synchronizer
+mutant of the first draw. The views of this database are the partition's
+current abstract.
