@@ -11,7 +11,7 @@ hardened once and placed eight times, and the top `cagg`.
 
 <img src="doc/images/cagg_port_routed.png" alt="routed partition" width="120">
 
-The routed partition after its ECO (45.36 x 162 um, run cagg_port-09). Its
+The routed partition after its ECO (45.36 x 162 um, run cagg_port-09c). Its
 placement is in doc/images/cagg_port_placed.png, and the placed top (559.9 x
 280.8 um, run cagg-08) in doc/images/cagg_placed.png.
 
@@ -20,7 +20,7 @@ placement is in doc/images/cagg_port_placed.png, and the placed top (559.9 x
 The design is not signed off. The RTL is frozen at db12ce7: from then on an
 RTL change needs a reason from a report, a review or a failing test. The
 partition has been rebuilt to GDS on that RTL, mended by its scripted ECO and
-run through the full sign-off: SIGNOFF FAIL, with every miss in
+run through the full sign-off: 23 checks pass, and what misses is in
 signoff/pending. The top has been placed and its clock tree built to plan on
 that RTL; its global route was running when these figures were taken, and its
 detailed route, GDS and full sign-off have not been run. The figures below
@@ -33,18 +33,18 @@ minutes.
 | bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (3053e6d) |
 | release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (3053e6d) |
 | drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (3053e6d) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 26 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (3053e6d); cagg_port-09 signoff |
-| coverage | 90% of lines and of branches | 98.6% of lines, 98.0% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (3053e6d); cagg_port-09 signoff |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 27 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (3053e6d); cagg_port-09c signoff |
+| coverage | 90% of lines and of branches | 98.6% of lines, 98.0% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (3053e6d); cagg_port-09c signoff |
 | protocol models | no error, under 5 min each | release 11.7 M states, liveness 4.5 M, duplicate pipeline 0.27 M: all pass | make model (194ebe0) |
 | partition instances | about 22,000 | 23,016 placed (21,963 after synthesis), RULES = 4 | cagg_port-09 (db12ce7) |
 | partition utilization | 55% | 54.3% placed, 59.1% routed, on 45.36 x 162 um | cagg_port-09 (db12ce7) |
-| partition setup, SS | met | func -37.8 ps over 33 endpoints (q_ready into u_fifo_read), shift +248.6 ps | cagg_port-09 signoff (e7d7caa) |
-| partition hold, FF | met | func +13.3 ps, shift +11.2 ps | cagg_port-09 signoff (e7d7caa) |
-| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.5 ps, skew 100.3 ps (as the sign-off measures it; its clocks check passes); core_clk 274.1 ps | cagg_port-09 (e7d7caa) |
+| partition setup, SS | met | func -16.3 ps over 18 endpoints (q_ready into u_fifo_read), shift +251.1 ps | cagg_port-09c signoff (b6803f6) |
+| partition hold, FF | met | func +12.9 ps, shift +9.4 ps | cagg_port-09c signoff (b6803f6) |
+| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.4 ps, skew 100.7 ps (as the sign-off measures it; its clocks check passes); core_clk 274.1 ps | cagg_port-09c signoff (b6803f6) |
 | partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 signoff (e7d7caa) |
-| partition routing, LVS | clean | one M4 short to VSS at a register file pin (2 router markers) | cagg_port-09 signoff (e7d7caa) |
-| partition DRC, IR drop | clean, 1% | 0, 0.31% | cagg_port-09 signoff (e7d7caa) |
-| partition full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; setup, the short (routing, LVS) and RTL register matching miss, all in signoff/pending | cagg_port-09 signoff (e7d7caa) |
+| partition routing, LVS | clean | 0 router markers, LVS clean (the first route's short at a register file pin was routed again by the ECO) | cagg_port-09c signoff (b6803f6) |
+| partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-09c signoff (b6803f6) |
+| partition full sign-off | SIGNOFF PASS | 23 checks pass; setup at SS, RTL register matching and the record are open, all in signoff/pending | cagg_port-09c signoff (b6803f6) |
 | top instances | about 17,000 | 123,488 placed (96,529 after synthesis) | cagg-08 (db12ce7) |
 | top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-08 (db12ce7) |
 | SLVT share | at most 35% | partition 3.3% placed, top 1.8% placed | cagg_port-08, cagg-06 |
@@ -76,8 +76,8 @@ Open items:
   picture), where the merge packs densely; the rest of the column is nearly
   empty, and the channels between the queue SRAMs are full.
 - The partition's sign-off misses (signoff/pending): setup at SS on the paths
-  from q_ready into u_fifo_read (-37.8 ps, where the ECO session read +6.6 ps);
-  one short to VSS at a write data pin of u_fifo_high that the router leaves;
+  from q_ready into u_fifo_read (-16.3 ps over 18 endpoints, where the ECO
+  session reads +52.7 ps; the 69 ps between them is not explained), and
   registers that synthesis merged and the RTL check cannot match.
 - The shift SDC's hold exceptions are shown safe by the scan shift runs, which
   hold every input and pin they name at X; the partition's own exceptions are
