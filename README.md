@@ -41,7 +41,7 @@ minutes.
 | partition setup, SS | met | func -16.3 ps over 18 endpoints (q_ready into u_fifo_read), shift +251.1 ps | cagg_port-09c signoff (b6803f6) |
 | partition hold, FF | met | func +12.9 ps, shift +9.4 ps | cagg_port-09c signoff (b6803f6) |
 | partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.4 ps, skew 100.7 ps (as the sign-off measures it; its clocks check passes); core_clk 274.1 ps | cagg_port-09c signoff (b6803f6) |
-| partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 signoff (e7d7caa) |
+| partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 and 09c signoff (e7d7caa, b6803f6) |
 | partition routing, LVS | clean | 0 router markers, LVS clean (the first route's short at a register file pin was routed again by the ECO) | cagg_port-09c signoff (b6803f6) |
 | partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-09c signoff (b6803f6) |
 | partition full sign-off | SIGNOFF PASS | 23 checks pass; setup at SS, RTL register matching and the record are open, all in signoff/pending | cagg_port-09c signoff (b6803f6) |
