@@ -77,3 +77,16 @@ Setup after the repair misses by 19.4 ps at one endpoint
 scan inputs of ``u_axi.queue_data_q``: these flops sit under the overloaded
 BUFx24 named above and capture 90 ps late from chain neighbours on earlier
 leaves. They are left for an ECO with delay cells on the scan inputs.
+
+Global route
+------------
+
+Global routing started on this tree with 11 threads and GLOBAL_ROUTE_ARGS
+of c5dd840 (15 overflow iterations, congestion allowed). Pin access took 10
+minutes. Two hours and ten minutes in, the router was in its third round of
+15 extra iterations, having dropped the non-default rule of clock nets
+between rounds to free tracks, and it had printed no overflow figure yet. It
+was stopped there with the session, so this run has no routing result. The
+placement picture shows where to look: the merge packs densely along the
+east column's west edge, the rest of the column is nearly empty, and the
+channels between the queue SRAMs are full.

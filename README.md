@@ -60,7 +60,8 @@ minutes.
 Open items:
 
 - The top's route and sign-off are not done. Its global route had not ended
-  its overflow iterations when these figures were taken (run cagg-08).
+  its overflow iterations after more than two hours, in its third round, when
+  the session stopped (run cagg-08); it has given no overflow figure.
 - The top's clock windows miss: core_clk spans 128.9 ps at SS (144.6 ps at
   FF) once the partitions' own spread and the SRAM pins are counted, and each
   receive clock 90 to 94 ps, its latest register a scan lock-up latch.
