@@ -76,13 +76,19 @@ put $table [expr {$core_east - $width - 0.054}] [expr {$core_top - 8.64 - $heigh
 
 # Block buffers low in the east column, near the AXI pins, with a 12 um
 # channel between their pin edges. They stand 17.28 um up, so that the AXI
-# register bank has a strip of about 15 um along its pins below them.
+# register bank has a strip of about 15 um along its pins below them, and
+# against the core's east edge. Placed at the column's west edge (cagg-08),
+# global placement left about 460 packer and AXI cells over the west buffer,
+# between the region's edge and the buffer's pins; legalization moved them
+# west into the channel beside partition 7, at 78% of its free area, and
+# global routing overflowed there. Against the east edge, the column's west
+# part under the merge stays free for that logic.
 set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [instances_of fakeram7_64x256]]
 if {[llength $buffers] != 2} {
   utl::error FLW 44 "expected two fakeram7_64x256 instances, found [llength $buffers]"
 }
 set width [expr {[[[lindex $buffers 0] getMaster] getWidth] / double($dbu)}]
-set column_west [expr {$die_width - $top_east_column}]
-put [lindex $buffers 0] [expr {$column_west + 4.32}] 17.28 $top_orient(buffer_west)
-put [lindex $buffers 1] [expr {$column_west + 4.32 + $width + 12.0}] 17.28 $top_orient(buffer_east)
+set east_buffer_x [expr {$core_east - $width - 0.054}]
+put [lindex $buffers 0] [expr {$east_buffer_x - 12.0 - $width}] 17.28 $top_orient(buffer_west)
+put [lindex $buffers 1] $east_buffer_x 17.28 $top_orient(buffer_east)
