@@ -61,6 +61,7 @@ export CTS_EARLY_TAP_REACH_UM = 150
 export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port)_clk 350)
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/global_route.tcl
 # The first global route after the top's tree was still removing overflow in
 # its extra iterations after 24 minutes. It now stops after 15 and reports what
 # overflow remains, which detailed routing then has to clear.
