@@ -54,7 +54,8 @@ final-port: route-port
 
 # ECO on the routed partition into the variant eco: scan port buffers, hold in
 # shift and func, legalization and routing of the touched nets, then the
-# flow's final report and GDS. The base stage files are only read.
+# flow's final report and GDS. A second round repairs from the first round's
+# extracted result. The base stage files are only read.
 PORT_ECO_FLOW = $(PORT_FLOW) FLOW_VARIANT=eco
 PORT_ECO_RESULTS = build/flow/cagg_port/results/asap7/cagg_port/eco
 
@@ -68,6 +69,9 @@ $(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/cagg_port/eco_
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
 	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
+	$(PORT_ECO_FLOW) do-6_report do-gds
+	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg_port/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route2 \
+	  ECO_ROUTE_SOURCE=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Picture of the routed partition for the documents

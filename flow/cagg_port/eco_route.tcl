@@ -1,11 +1,18 @@
 # ECO on the routed partition, second session: func hold margin, legalization
-# and incremental routing of the touched nets, on the result of eco_shift.tcl
+# and incremental routing of the touched nets, on the result of eco_shift.tcl.
+# A second round (ECO_ROUTE_SOURCE, the first round's final database, with its
+# own SPEF and no shift cells) repairs what the first round's estimates missed.
 
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_shift.odb
+set second_round [expr {[info exists ::env(ECO_ROUTE_SOURCE)] && $::env(ECO_ROUTE_SOURCE) ne ""}]
+if {$second_round} {
+  read_db $::env(ECO_ROUTE_SOURCE)
+} else {
+  read_db $::env(RESULTS_DIR)/6_eco_shift.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -24,9 +31,14 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set cell_list [open $::env(RESULTS_DIR)/6_eco_shift_cells.txt]
-set shift_cells [split [string trim [read $cell_list]] "\n"]
-close $cell_list
+if {$second_round} {
+  remove_fillers
+  set shift_cells {}
+} else {
+  set cell_list [open $::env(RESULTS_DIR)/6_eco_shift_cells.txt]
+  set shift_cells [split [string trim [read $cell_list]] "\n"]
+  close $cell_list
+}
 
 proc report_slack {title} {
   foreach corner $::env(CORNERS) {
@@ -57,7 +69,11 @@ foreach name $shift_cells {
 # Setup margin in func
 # Sign-off read the q_ready paths into u_fifo_read 44 ps worse than this
 # session does (-37.8 ps against +6.6 ps in cagg_port-09), so setup is repaired
-# here with a margin that covers the difference.
+# here with a margin that covers the difference. In cagg_port-09c this session
+# read +52.7 ps after repair and sign-off -16.3 ps: the repaired nets are timed
+# here on estimated wires, and the 128-load net behind q_ready came out 90 ps
+# slower once routed. A flow session on the routed result with its SPEF reads
+# the same -16.3 ps as sign-off, so the second round repairs from there.
 repair_timing -setup -setup_margin 50 -verbose
 report_slack "func after setup repair"
 
@@ -70,7 +86,12 @@ report_slack "func after repair"
 # Slew margin
 # The rerouted nets beside the new cells came out up to 3 ps over the slew
 # limit at the fast corner, so the limit is repaired here with a margin.
-repair_design -slew_margin 20 -cap_margin 10
+# In the second round, repair_design stops on a net that the setup repair has
+# just split (RSZ-0074, no tree from its global route), so it runs in the
+# first round only; sign-off's slew check covers the second round's cells.
+if {!$second_round} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
 
 set changed $shift_cells
 foreach inst [$block getInsts] {
