@@ -1,0 +1,70 @@
+cagg_port 10: a second ECO round from the extracted result
+==========================================================
+
+Base: the routed partition of cagg_port-09 (RTL db12ce7); first ECO round as
+in cagg_port-09c (eco_route.tcl of b6803f6). Sign-off of 09c read setup at SS
+in func as -16.3 ps over 18 endpoints, all from ``q_ready`` into
+``u_fifo_read.buffer_q``, where the ECO session had read +52.7 ps after its
+repair.
+
+Cause
+-----
+
+Three sessions were run on the 09c result at the slow corner:
+
+================================================= ==========
+session                                           setup, SS
+================================================= ==========
+sta, signoff's SPEF, slow corner alone            -16.3 ps
+sta, signoff's SPEF, slow and fast loaded         -16.3 ps
+flow session, the flow's own SPEF of the result   -16.3 ps
+================================================= ==========
+
+So neither the corners loaded nor the extraction make the gap. The ECO
+session times the nets that its own repair creates or resizes on estimated
+wires. On the worst path, ``place1835`` (BUFx24) drives 128 loads, and the
+routed wire to ``_37115_/B`` adds 90 ps (275 ps of slew at that pin).
+
+Change
+------
+
+``make eco-port`` runs eco_route.tcl a second time, on the first round's
+final database and its SPEF (ECO_ROUTE_SOURCE), and the flow's report and
+GDS again. In that round repair_design stopped on a net that the setup repair
+had just split (RSZ-0074, no tree from its global route), so it runs in the
+first round only. The second round here (6 threads):
+
+.. code-block:: text
+
+   func before: setup slow -16.3 ps, q_ready to u_fifo_read.buffer_q[2][101]$_DFF_P_/D
+   func after repair: setup slow 50.4 ps, q_ready to u_fifo_read.buffer_q[3][65]$_DFFE_PP_/D
+   func after repair: hold fast 15.0 ps, u_time_sync.u_time_sync.q[7]$_DFF_P_/QN to u_time_sync.u_time_sync.q[2]$_DFF_P_/SI
+   eco cells: 42
+   eco nets: 994, 909 of them on neighbouring cells
+
+Sign-off
+--------
+
+``signoff run signoff/cagg_port.toml`` on the result (about 12 minutes):
+25 checks pass; slack fails only because the pending setup row no longer
+matches a miss (it was removed); rtl and record stay open.
+
+========================== ==================== ====================
+figure                     cagg_port-09c        cagg_port-10
+========================== ==================== ====================
+setup, func, SS            -16.3 ps             +35.9 ps
+setup, shift, SS           +251.1 ps            +248.9 ps
+hold, func, FF             +12.9 ps             +14.1 ps
+hold, shift, FF            +9.4 ps              +9.9 ps
+clock latency / skew       340.4 / 100.7 ps     340.3 / 99.8 ps
+router violations, DRC     0, 0                 0, 0
+LVS                        clean                clean
+IR drop                    0.30%                0.30%
+power                      17.7 mW              17.7 mW
+utilization                59.1%                59.1%
+mutants caught             90%, 90%             90%, 90%
+coverage, lines/branches   96.7%, 95.8%         96.7%, 95.8%
+========================== ==================== ====================
+
+The partition's views were written again from this result, one corner a
+session; its LEF is unchanged.
