@@ -68,3 +68,25 @@ coverage, lines/branches   96.7%, 95.8%         96.7%, 95.8%
 
 The partition's views were written again from this result, one corner a
 session; its LEF is unchanged.
+
+Own reports on the result
+-------------------------
+
+``make report-cells-port report-clocks-port report-floorplan-port
+flat-timing-port`` on the same database:
+
+.. code-block:: text
+
+   hold buffers 2461 (0 delay cells), 179.4 um2, 5.17% of standard-cell area (budget 8.0%)
+   SLVT 1575 cells, 6.48% of standard cells and 5.31% of their area (budget 35.0% of cells)
+   core_clk     697 registers  insertion mean  281.6 ps (263.9 to 340.8)  skew  76.9 ps   [SS]
+             macro u_fifo_high.u_macro/rclk            199.7 ps (-81.9 from the mean)
+             window with macros 143.2 ps                                                [SS; 102.2 TT, 82.9 FF]
+   rx_clk      3385 registers  insertion mean  340.3 ps (329.4 to 363.7)  skew  34.3 ps   [SS]
+             window with macros 69.8 ps
+   utilization 59.1% (target 55.0%)
+   flat timing, func: setup +35.9 / +149.1 / +200.3 ps, hold +41.6 / +24.3 / +14.1 ps at SS / TT / FF
+   flat timing, shift: hold +34.7 / +18.9 / +9.7 ps at SS / TT / FF
+
+The core_clk window with the register file read clocks misses at SS and TT;
+it is in signoff/pending.
