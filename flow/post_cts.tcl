@@ -333,6 +333,7 @@ proc block_insertion {lib_file pin} {
 
 if {[info exists cts_detached]} {
   set taps {}
+  set pending {}
   set reach [expr {[info exists ::env(CTS_EARLY_TAP_REACH_UM)] ? $::env(CTS_EARLY_TAP_REACH_UM) : 60.0}]
   set block_views [expr {[info exists ::env(CTS_BLOCK_VIEWS)] ? $::env(CTS_BLOCK_VIEWS) : {}}]
   foreach entry $cts_detached {
@@ -416,12 +417,6 @@ if {[info exists cts_detached]} {
     # buffer and the buffer's own delay into the macro pin differ for each.
     # Every pin takes its next candidate in the same round, with one estimate
     # a round.
-    set name clock_tap_[string map {. _ / _} $pin_name]
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net driver near
@@ -431,10 +426,25 @@ if {[info exists cts_detached]} {
       lappend ranked [list [expr {abs($guess - $goal + 20.0)}] $net]
     }
     set tries [lmap item [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $item 1}]
+    lappend pending [list $iterm $pin_name $net_name $clock $tries $goal $registers \
+      [llength $latencies] $offset]
+  }
+
+  # The buffers go in once every pin's goal and candidates are known: each
+  # netlist change makes the next timing query update the whole level, which
+  # took about a minute a macro at the top (cagg-08).
+  foreach entry $pending {
+    lassign $entry iterm pin_name net_name clock tries goal registers count offset
+    set name clock_tap_[string map {. _ / _} $pin_name]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
     tap_from $buffer [lindex $tries 0]
     lappend taps [dict create pin $pin_name iterm $iterm port $net_name clock $clock buffer $buffer \
       tries $tries goal $goal \
-      registers $registers count [llength $latencies] offset $offset best {}]
+      registers $registers count $count offset $offset best {}]
   }
 
   for {set round 0} {$round < 4} {incr round} {
