@@ -11,7 +11,7 @@ hardened once and placed eight times, and the top `cagg`.
 
 <img src="doc/images/cagg_port_routed.png" alt="routed partition" width="120">
 
-The routed partition after its ECO (45.36 x 162 um, run cagg_port-09c). Its
+The routed partition after its ECO (45.36 x 162 um, run cagg_port-10). Its
 placement is in doc/images/cagg_port_placed.png, and the placed top (559.9 x
 280.8 um, run cagg-08) in doc/images/cagg_placed.png.
 
@@ -33,21 +33,22 @@ minutes.
 | bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (3053e6d) |
 | release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (3053e6d) |
 | drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (3053e6d) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 27 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (3053e6d); cagg_port-09c signoff |
-| coverage | 90% of lines and of branches | 98.6% of lines, 98.0% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (3053e6d); cagg_port-09c signoff |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 (top); 27 of 30, 18 of 20 (partition) | signoff mutants in .ci/run (3053e6d); cagg_port-10 signoff |
+| coverage | 90% of lines and of branches | 98.6% of lines, 98.0% of branches (top); 96.7% and 95.8% (partition) | signoff coverage in .ci/run (3053e6d); cagg_port-10 signoff |
 | protocol models | no error, under 5 min each | release 11.7 M states, liveness 4.5 M, duplicate pipeline 0.27 M: all pass | make model (194ebe0) |
 | partition instances | about 22,000 | 23,016 placed (21,963 after synthesis), RULES = 4 | cagg_port-09 (db12ce7) |
 | partition utilization | 55% | 54.3% placed, 59.1% routed, on 45.36 x 162 um | cagg_port-09 (db12ce7) |
-| partition setup, SS | met | func -16.3 ps over 18 endpoints (q_ready into u_fifo_read), shift +251.1 ps | cagg_port-09c signoff (b6803f6) |
-| partition hold, FF | met | func +12.9 ps, shift +9.4 ps | cagg_port-09c signoff (b6803f6) |
-| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.4 ps, skew 100.7 ps (as the sign-off measures it; its clocks check passes); core_clk 274.1 ps | cagg_port-09c signoff (b6803f6) |
+| partition setup, SS | met | func +35.9 ps, shift +248.9 ps | cagg_port-10 signoff (f9ad754) |
+| partition hold, FF | met | func +14.1 ps, shift +9.9 ps | cagg_port-10 signoff (f9ad754) |
+| partition clock trees, SS | rx_clk 350 ps, skew 80 ps; core_clk share of 600 ps | latency 340.3 ps, skew 99.8 ps (as the sign-off measures it; its clocks check passes); own report: rx_clk 340.3 ps, window with the write clocks 69.8 ps; core_clk 281.6 ps, window with the read clocks 143.2 ps at SS, 102.2 ps at TT (miss) | cagg_port-10 signoff, make report-clocks-port (f9ad754) |
 | partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 and 09c signoff (e7d7caa, b6803f6) |
-| partition routing, LVS | clean | 0 router markers, LVS clean (the first route's short at a register file pin was routed again by the ECO) | cagg_port-09c signoff (b6803f6) |
-| partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-09c signoff (b6803f6) |
-| partition full sign-off | SIGNOFF PASS | 23 checks pass; setup at SS, RTL register matching and the record are open, all in signoff/pending | cagg_port-09c signoff (b6803f6) |
+| partition routing, LVS | clean | 0 router markers, LVS clean | cagg_port-10 signoff (f9ad754) |
+| partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-10 signoff (f9ad754) |
+| partition full sign-off | SIGNOFF PASS | 25 checks pass; RTL register matching and the record are open, in signoff/pending (the run also failed slack only on the setup row, since removed) | cagg_port-10 signoff (f9ad754) |
 | top instances | about 17,000 | 123,488 placed (96,529 after synthesis) | cagg-08 (db12ce7) |
 | top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-08 (db12ce7) |
-| SLVT share | at most 35% | partition 3.3% placed, top 1.8% placed | cagg_port-08, cagg-06 |
+| SLVT share | at most 35% | partition 6.5% of cells after the ECO, top 1.8% placed | make report-cells-port on cagg_port-10 (f9ad754), cagg-06 |
+| hold buffers | 8% of standard-cell area (partition), 10% (top) | partition 5.17% (2,461 buffers) | make report-cells-port on cagg_port-10 (f9ad754) |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
 | scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (3053e6d) |
@@ -76,10 +77,12 @@ Open items:
 - The east column is used mostly along its west side (see the placement
   picture), where the merge packs densely; the rest of the column is nearly
   empty, and the channels between the queue SRAMs are full.
-- The partition's sign-off misses (signoff/pending): setup at SS on the paths
-  from q_ready into u_fifo_read (-16.3 ps over 18 endpoints, where the ECO
-  session reads +52.7 ps; the 69 ps between them is not explained), and
-  registers that synthesis merged and the RTL check cannot match.
+- The partition's sign-off misses (signoff/pending): registers that
+  synthesis merged and the RTL check cannot match. Its own clock report
+  misses the core_clk window with the register file read clocks (143.2 ps at
+  SS, 102.2 ps at TT against 100 ps): the read clocks are tapped 82 ps ahead
+  of the registers' mean. Setup at SS, open in cagg_port-09c, was closed by a
+  second ECO round from the extracted result (cagg_port-10, +35.9 ps).
 - The shift SDC's hold exceptions are shown safe by the scan shift runs, which
   hold every input and pin they name at X; the partition's own exceptions are
   applied only in the partition run.
