@@ -9,3 +9,17 @@
 # routability mode did not read them.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# The clock tree's trunk nets (67 of about 1,700 clock nets in cagg-09) carry
+# the tree builder's double-spacing rule. In the queue band the router then
+# disabled those rules one or two nets a round, 15 iterations each, and had
+# not ended after 70 minutes. They are taken off before routing, so that
+# clock nets route at the layers' own spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "Non-default rules taken off $ndr_nets clock nets"
