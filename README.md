@@ -13,20 +13,21 @@ hardened once and placed eight times, and the top `cagg`.
 
 The routed partition after its ECO (45.36 x 162 um, run cagg_port-10). Its
 placement is in doc/images/cagg_port_placed.png, and the placed top (559.9 x
-280.8 um, run cagg-08) in doc/images/cagg_placed.png.
+280.8 um, run cagg-09) in doc/images/cagg_placed.png.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at db12ce7: from then on an
 RTL change needs a reason from a report, a review or a failing test. The
-partition has been rebuilt to GDS on that RTL, mended by its scripted ECO and
-run through the full sign-off: 23 checks pass, and what misses is in
-signoff/pending. The top has been placed and its clock tree built to plan on
-that RTL; its global route was running when these figures were taken, and its
-detailed route, GDS and full sign-off have not been run. The figures below
-come from the runs named, on the commits named; `runs/` has a record of each.
-A run of `.ci/run` from a clean checkout of 3053e6d passed its 13 steps in 33
-minutes.
+partition has been rebuilt to GDS on that RTL, mended by its scripted ECO (two
+rounds) and run through the full sign-off: 25 checks pass, and what misses is
+in signoff/pending. The top has been placed again with the block buffers
+against the east edge, its clock tree built to plan, and globally routed to
+163 overflow (run cagg-09); the global route stage's repair was still running
+when these figures were taken, and its detailed route, GDS and full sign-off
+have not been run. The figures below come from the runs named, on the commits
+named; `runs/` has a record of each. A run of `.ci/run` from a clean checkout
+of 3053e6d passed its 13 steps in 33 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -45,38 +46,48 @@ minutes.
 | partition routing, LVS | clean | 0 router markers, LVS clean | cagg_port-10 signoff (f9ad754) |
 | partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-10 signoff (f9ad754) |
 | partition full sign-off | SIGNOFF PASS | 25 checks pass; RTL register matching and the record are open, in signoff/pending (the run also failed slack only on the setup row, since removed) | cagg_port-10 signoff (f9ad754) |
-| top instances | about 17,000 | 123,488 placed (96,529 after synthesis) | cagg-08 (db12ce7) |
-| top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-08 (db12ce7) |
-| SLVT share | at most 35% | partition 6.5% of cells after the ECO, top 1.8% placed | make report-cells-port on cagg_port-10 (f9ad754), cagg-06 |
-| hold buffers | 8% of standard-cell area (partition), 10% (top) | partition 5.17% (2,461 buffers) | make report-cells-port on cagg_port-10 (f9ad754) |
+| top instances | about 17,000 | 113,436 standard cells after the tree (96,529 after synthesis) | make report-cells-top on cagg-09's tree (d1d6e2e) |
+| top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-09 (e662b8d) |
+| SLVT share | at most 35% | partition 6.5% of cells after the ECO, top 2.6% after the tree | make report-cells-port on cagg_port-10 (f9ad754), make report-cells-top on cagg-09's tree (d1d6e2e) |
+| hold buffers | 8% of standard-cell area (partition), 10% (top) | partition 5.17% (2,461 buffers), top 5.62% after the tree | the same reports |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
 | scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (3053e6d) |
 | early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (3053e6d) |
 | top logic checks | pass | structure 7 of 7, crossings 14 of 14, rtl 6 of 6 on the placed top | signoff --only (4740654) |
-| top clock trees | core_clk 600 ps at SS, skew 100 ps at every corner; rx_clk 350 ps, skew 80 ps | core_clk 600.4 ps at SS, top registers spread 89.3 ps, window with the partitions' registers and the SRAM pins 128.9 ps at SS, 136.3 ps at TT, 144.6 ps at FF; rx clocks 340 to 362 ps, windows 90 to 94 ps at SS (estimated parasitics) | cagg-08 (e7d7caa), make report-clocks-top (c93bce7) |
-| top after the tree | setup and hold met | setup -19.4 ps at one endpoint; hold -101.1 ps on scan inputs of the AXI master's data registers | cagg-08 (e7d7caa) |
+| top clock trees | core_clk 600 ps at SS, skew 100 ps at every corner; rx_clk 350 ps, skew 80 ps | core_clk 609.7 ps at SS; top registers' skew 97.1 / 112.8 / 126.1 ps at SS / TT / FF; window with the partitions' registers and the SRAM pins 153.5 / 158.0 / 165.2 ps; rx clocks 344 to 367 ps, windows 89.8 to 94.3 ps at SS (estimated parasitics) | make report-clocks-top on cagg-09's tree (d1d6e2e) |
+| top after the tree | setup and hold met | setup -34.5 ps at one endpoint (u_queue0.mark_valid); hold -121.8 ps, TNS -15.1 ns, on scan inputs of the AXI master's data registers | cagg-09 (061443a) |
+| top global route | no overflow | 163 after 15 extra iterations (M4 135), 2,685 s on 11 threads | cagg-09 (d1d6e2e) |
 | top routing, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
 Open items:
 
-- The top's route and sign-off are not done. Its global route had not ended
-  its overflow iterations after more than two hours, in its third round, when
-  the session stopped (run cagg-08); it has given no overflow figure.
-- The top's clock windows miss: core_clk spans 128.9 ps at SS (144.6 ps at
-  FF) once the partitions' own spread and the SRAM pins are counted, and each
-  receive clock 90 to 94 ps, its latest register a scan lock-up latch.
-- Hold at the top: the AXI master's data registers sit under one BUFx24 that
-  drives 21 leaf buffers, and they are clocked about 90 ps late. Their scan
-  inputs miss hold by up to 101 ps after the repair; an ECO with delay cells
-  on those inputs is planned.
+- The top's detailed route and sign-off are not done. Its global route now
+  ends (163 overflow, run cagg-09) with the block buffers against the east
+  edge, M5 to M7 derated by 0.10 and the clock trunks' double spacing taken
+  off; with none of these, cagg-08's had not ended after two hours. The stage's
+  repair, the detailed route, GDS, IR drop, flat timing on the routed
+  netlists, the scan shift of the routed top and `make signoff` to its end
+  have not run.
+- The top's clock windows miss (signoff/pending): core_clk spans 153.5 ps at
+  SS and 165.2 ps at FF once the partitions' own spread and the SRAM pins are
+  counted, its top registers' skew is 112.8 and 126.1 ps at TT and FF, and
+  each receive clock's window is 89.8 to 94.3 ps, its latest register a scan
+  lock-up latch.
+- Hold at the top: the AXI master's data registers in the 16 um strip under
+  the block buffers are clocked up to 75 ps behind the mean at SS, because
+  legalization left their leaf buffers' parents up to 65 um away (no room in
+  the strip). Their scan inputs miss hold by 121.8 ps after the repair. An
+  experiment that moved such parents to their leaves' centre gained 9 ps of
+  hold; the strip needs room for them (run cagg-09).
 - The top holds far more logic than planned: 96,529 cells after synthesis
   against 17,000 (the limit's 34,000 planned cells allow 51,000). The eight
   queues take about 36,000 cells and the merge about 19,000 (28 pairwise
   64-bit compares). The sign-off's size check will fail until this is reduced.
 - The east column is used mostly along its west side (see the placement
-  picture), where the merge packs densely; the rest of the column is nearly
-  empty, and the channels between the queue SRAMs are full.
+  picture), where the merge packs densely, and the channels between the queue
+  SRAMs are full; the queue band's east-west traffic crosses the SRAMs and
+  the partitions on M6 alone.
 - The partition's sign-off misses (signoff/pending): registers that
   synthesis merged and the RTL check cannot match. Its own clock report
   misses the core_clk window with the register file read clocks (143.2 ps at
@@ -137,7 +148,7 @@ checks (each must be seen to fail).
 | `make bench` | sign-off lock, design and bench checks of the top |
 | `make place` | both levels through placement (partition views are written for the top) |
 | `make cts-port`, `grt-port`, `route-port`, `final-port` | the partition's clock tree, global and detailed routing, and GDS |
-| `make eco-port` | the ECO on the routed partition (scan port buffers, hold, neighbouring nets rerouted) |
+| `make eco-port` | the ECO on the routed partition (scan port buffers, hold, neighbouring nets rerouted), then a second round from its extracted result |
 | `make views-port` | the partition's LEF and one Liberty view a corner, from the database after the ECO |
 | `make cts-top`, `grt-top`, `route-top`, `final-top` | the same stages for the top |
 | `make ci-flow` | the partition from a clean folder through placement, with its checks |
