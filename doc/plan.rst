@@ -538,7 +538,7 @@ band) + 30 (north strip) = 250 um.
   partition. The 256-bit read bus runs east along the band.
 * The east column of about 80 um holds the merge, the duplicate table along
   the east edge above the block buffers, the two block buffers side by side
-  (66.5 um with their 12 um pin channel) low against the east edge, next to
+  (66.5 um, and a 12 um pin channel between them) low against the east edge, next to
   the AXI pins, and the AXI register bank at the south-east corner. Against
   the column's west edge instead, they left the packer's logic no room
   between the merge and their pins (run cagg-09).
