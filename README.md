@@ -27,7 +27,7 @@ against the east edge, its clock tree built to plan, and globally routed to
 when these figures were taken, and its detailed route, GDS and full sign-off
 have not been run. The figures below come from the runs named, on the commits
 named; `runs/` has a record of each. A run of `.ci/run` from a clean checkout
-of 3053e6d passed its 13 steps in 33 minutes.
+of d1d6e2e passed its 13 steps in 30 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -51,7 +51,7 @@ of 3053e6d passed its 13 steps in 33 minutes.
 | SLVT share | at most 35% | partition 6.5% of cells after the ECO, top 2.6% after the tree | make report-cells-port on cagg_port-10 (f9ad754), make report-cells-top on cagg-09's tree (d1d6e2e) |
 | hold buffers | 8% of standard-cell area (partition), 10% (top) | partition 5.17% (2,461 buffers), top 5.62% after the tree | the same reports |
 | scan chains | partition 4, every chain under 1,500 flops | partition 4 of 996 or 997 flops; top 16 of 1,239 to 1,241 | cagg_port-08, cagg-06 |
-| scan shift simulation | every chain | partition: 4 chains pass with the shift SDC's hold exceptions held at X; top: 48 chains pass through the partitions (placed top) | make scan-shift-port, make scan-shift-top (d98b5cf) |
+| scan shift simulation | every chain | partition after its ECO: 4 chains pass with the shift SDC's hold exceptions held at X; top after its tree, with the ECO'd partitions: 48 chains pass (1,807 shift cycles) | make scan-shift-port on cagg_port-10, make scan-shift-top on cagg-09's tree (d1d6e2e) |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known after reset | make four-state in .ci/run (3053e6d) |
 | early sign-off | pass | both levels SIGNOFF PARTIAL with lock, sdc, constrained, exceptions passing | .ci/run (3053e6d) |
 | top logic checks | pass | structure 7 of 7, crossings 14 of 14, rtl 6 of 6 on the placed top | signoff --only (4740654) |
