@@ -122,6 +122,10 @@ TOP_ODB set to the clock tree database:
    SLVT 2917 cells, 2.57% of standard cells and 1.99% of their area (budget 35.0% of cells)
    utilization 67.6%
 
+``make scan-shift-top`` on the clock tree database, with the partition after
+its ECO (cagg_port-10): chain trace and shift pass, 48 chains (16 of the top,
+four in each partition) in 1,807 shift cycles, 1,307 s.
+
 Global route
 ------------
 

@@ -90,3 +90,7 @@ flat-timing-port`` on the same database:
 
 The core_clk window with the register file read clocks misses at SS and TT;
 it is in signoff/pending.
+
+``make scan-shift-port`` with SCAN_PORT_ODB on this database: chain trace
+and shift pass, 4 chains (998, 998, 998 and 997 stages), 1,503 shift cycles,
+85 s.
