@@ -141,6 +141,16 @@ The stage then ran on 11 threads: pin access 384 s, global route with 15
 extra iterations 2,685 s, ending at 163 overflow (M2 3, M4 135, M5 6, M6 12,
 M7 7), against a total of 13.9 million routing resources.
 
-The stage's repair_design and timing repair, the detailed route, the GDS and
-the top's sign-off had not run when this record was written; see the README
-for the state at the last commit.
+The stage's repair_design then took about a minute for every 1,000 of the
+118,000 nets and had repaired 102 nets in its first 24,000; it was stopped,
+and the top now skips the stage's repair (SKIP_INCREMENTAL_REPAIR = 1).
+
+Run again with that setting (11 threads), the stage repeated the same route:
+pin access 509 s, global route 2,468 s, 163 overflow. It then stopped with
+GRT-0116: the flow's incremental route after the power recovery step allows
+no congestion, so the stage writes no database while any overflow is left.
+The next run needs the route to end at zero overflow; the residue lies over
+partition 7 and in the queue band (M4 and M6), and the setting with M4 at
+0.15 and M5 to M7 at 0.05 had left about 14% less after five iterations.
+
+Detailed route, GDS and the top's sign-off have not run.

@@ -19,4 +19,4 @@ cagg_port-09,cagg_port,6_final (ECO),-37.8,not read,+11.2,not read,2 (one short)
 cagg-08,cagg,4_cts,-19.4,not read,-101.1,not read,not run,16241
 cagg_port-09c,cagg_port,6_final (ECO),-16.3,not read,+9.4,not read,0,3469
 cagg_port-10,cagg_port,6_final (ECO second round),+35.9,not read,+9.9,not read,0,3471
-cagg-09,cagg,5_1_grt global route (repair not finished),-34.5 (after the tree),not read,-121.8 (after the tree),163,not run,16522
+cagg-09,cagg,5_1_grt global route (stage stopped: GRT-0116 on 163 overflow),-34.5 (after the tree),not read,-121.8 (after the tree),163,not run,16522
