@@ -27,7 +27,7 @@ against the east edge, its clock tree built to plan, and globally routed to
 stops in the flow's incremental route (GRT-0116) and writes no database, so
 the top's detailed route, GDS and full sign-off have not been run. The figures below come from the runs named, on the commits
 named; `runs/` has a record of each. A run of `.ci/run` from a clean checkout
-of d1d6e2e passed its 13 steps in 30 minutes.
+of c516ffd passed its 13 steps in 35 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
