@@ -63,10 +63,14 @@ set_input_delay {*}$scan_reference -min 0.0 [get_ports {time_gray[*]}]
 
 # Resets
 # Asynchronous in both modes, with a zero delay on scan_clk so that the timer
-# follows them, and the shortest functional bound.
+# follows them, and each reset's functional bound: its own clock's period.
+# cfg_rst_n gates reg_ack and reg_err, whose 4,000 ps output budget left the
+# shortest bound (853.333 ps, core_clk's) 3.3 ns short on those two paths.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n rx*_rst_n}]
 set_input_delay -clock scan_clk 0.0 $reset_inputs
-set_max_delay -ignore_clock_latency -from $reset_inputs 853.333
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 853.333
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] 10000.0
+set_max_delay -ignore_clock_latency -from [get_ports {rx*_rst_n}] 2560.0
 set_false_path -hold -from $reset_inputs
 
 # Functional crossings
