@@ -23,7 +23,7 @@ VIEWS = build/flow/cagg_port/views
 
 .PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port eco-port \
   image-port-routed image-top-routed \
-  views-port synth-top place-top cts-top grt-top route-top final-top eco-top place \
+  views-port synth-top place-top cts-top grt-top grt-probe-top route-top final-top eco-top place \
   check-port check-top ci-flow early check-floorplan check-floorplan-port \
   check-floorplan-bad images \
   model bench ci clean-port clean-top
@@ -154,6 +154,14 @@ grt-top: cts-top
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cagg/global_route.tcl flow/cagg/global_route_stage.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+# A stand-alone global route with five extra rounds on the placed top
+# (PROBE_STAGE = 3_place) or its clock tree (4_cts), to judge a placement in
+# minutes; it writes only its log and congestion report.
+PROBE_STAGE ?= 3_place
+grt-probe-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE) \
+	  PROBE_STAGE=$(PROBE_STAGE)
 
 # The top's first pass: the detailed router's iterations 0 and 1 (its end
 # iteration TOP_ROUTE_ITERATIONS = 1), no antenna rounds. On

@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_LEVEL_DIR)/regions.tcl
+export PRE_TAPCELL_TCL = $(FLOW_LEVEL_DIR)/channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/detail_place.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -75,10 +75,13 @@ set height [expr {[[$table getMaster] getHeight] / double($dbu)}]
 put $table [expr {$core_east - $width - 0.054}] [expr {$core_top - 8.64 - $height}] $top_orient(table)
 
 # Block buffers low in the east column, near the AXI pins, with a 12 um
-# channel between their pin edges. They stand 17.28 um up, so that the AXI
-# register bank has a strip of about 15 um along its pins below them, and
-# against the core's east edge. Placed at the column's west edge (cagg-08),
-# global placement left about 460 packer and AXI cells over the west buffer,
+# channel between their pin edges. They stand 25.92 um up, so that the AXI
+# register bank has a strip of about 24 um along its pins below them, and
+# against the core's east edge. At 17.28 um (cagg-10) the 16 um strip left
+# the register bank's leaf buffers' parents up to 65 um away, and the
+# detailed route left 268 shorts between x 500 and 550 um below 40 um.
+# Placed at the column's west edge (cagg-08), global placement left about
+# 460 packer and AXI cells over the west buffer,
 # between the region's edge and the buffer's pins; legalization moved them
 # west into the channel beside partition 7, at 78% of its free area, and
 # global routing overflowed there. Against the east edge, the column's west
@@ -90,5 +93,5 @@ if {[llength $buffers] != 2} {
 }
 set width [expr {[[[lindex $buffers 0] getMaster] getWidth] / double($dbu)}]
 set east_buffer_x [expr {$core_east - $width - 0.054}]
-put [lindex $buffers 0] [expr {$east_buffer_x - 12.0 - $width}] 17.28 $top_orient(buffer_west)
-put [lindex $buffers 1] $east_buffer_x 17.28 $top_orient(buffer_east)
+put [lindex $buffers 0] [expr {$east_buffer_x - 12.0 - $width}] 25.92 $top_orient(buffer_west)
+put [lindex $buffers 1] $east_buffer_x 25.92 $top_orient(buffer_east)
