@@ -191,5 +191,42 @@ ended about an hour later:
    FAIL  lvs         6 of 7: 592 shorts, VDD to VSS among them (the router's 1,502 short markers)
 
 The sign-off's static drop with the project's bump points: VDD 0.76%, VSS
-0.75%. Still running when this was written: routing, drc, clocks, sdc,
-constrained, exceptions and the project checks.
+0.75%. That run was ended by the end of its working session while routing,
+drc, clocks, sdc, constrained, exceptions and the project checks were still
+running; its report.json holds only the checks above.
+
+The rest of the sign-off
+------------------------
+
+The checks that had not ended ran on the same database and GDS in two runs
+of their own (4 threads each, started together):
+``signoff run signoff/cagg.toml --only
+routing,clocks,sdc,constrained,exceptions,levels,goals,faults,record --out
+build/signoff/cagg-10b`` and ``signoff run signoff/cagg.toml --only drc
+--out build/signoff/cagg-10drc``. The first read the shift SDC after its
+reset bounds were changed (ca6fc5f); the three runs together have judged
+every check once.
+
+.. code-block:: text
+
+   PASS  sdc (30 of 30), constrained (19 of 19), exceptions (3 of 3)
+   FAIL  clocks      32 of 40: port_skew of core_clk 0.489 / 0.472 / 0.458 ns at SS / TT / FF
+                     against 0.043 ns (u_axi.g_wdata[0].slice_q[25] at 0.600 ns, mean 1.089 ns;
+                     287 of 325 port registers over at SS); port_skew of scan_clk 0.878 / 0.754 /
+                     0.681 ns against 0.5 ns; clock slew 206.6 ps against 60 ps at TT on 21 of
+                     19,955 pins (u_queue3.read_word_q[211]/CLK), in both modes
+   FAIL  routing     4 of 40 (opens, inside and both layer items pass): 12,614 rule violations,
+                     1,405 short pairs by net, 6,193 s
+   FAIL  drc         3 of 18, 7,932 s: 1,777 markers in 15 rules that stock blocks do not break,
+                     on the 325 of 1,624 windows that the deck ran (M4 bends 640, M4 spacing 852,
+                     M5 spacing 94, V3 to V6 spacing 163, M3 width 6, M6 and M7 spacing 18), most
+                     at the queue band's east end (x 430 to 445 um) and in the AXI strip;
+                     267,310 markers in 19 rules that stock blocks break too are not judged
+   FAIL  levels      cagg_port: no run of its own has judged this GDS (its last full run, of
+                     cagg_port-10, stands outside build/signoff and was not PASS)
+   ERROR goals       the two bench goals need the bench's figures, which a run without the
+                     bench check does not measure; the full run above passed the bench
+   ERROR record      runs/signoff.csv has no row for cagg
+   N/A   faults
+
+Every check that fails here is in signoff/pending with its figure.

@@ -94,3 +94,31 @@ it is in signoff/pending.
 ``make scan-shift-port`` with SCAN_PORT_ODB on this database: chain trace
 and shift pass, 4 chains (998, 998, 998 and 997 stages), 1,503 shift cycles,
 85 s.
+
+Full sign-off of this result
+----------------------------
+
+``signoff run signoff/cagg_port.toml -j 4`` (default folder
+build/signoff/cagg_port, where the top's levels check looks), on the same
+database and GDS, with the committed configuration of ca6fc5f:
+
+.. code-block:: text
+
+   PASS  lock, design (14 of 14), bench (15 of 15), coverage (3 of 3), mutants (2 of 2),
+         gatesim (22 of 22), size (2 of 2), equiv (6 of 6), structure (7 of 7), crossings (8 of 8),
+         placement (4 of 4), macros (7 of 7), grid (7 of 7), routing (6 of 6), power (4 of 4),
+         ir (2 of 2), drc (3 of 3), lvs (7 of 7), corners (11 of 11), parasitics (3 of 3),
+         slack (42 of 42), clocks (13 of 13), electrical (13 of 13), sdc (21 of 21),
+         constrained (19 of 19), exceptions (3 of 3)
+   OPEN  rtl      4 of 6: 1,914 of 4,106 registers and 16 of 292 register file inputs not
+                  matched to the RTL (in signoff/pending)
+   OPEN  record   runs/signoff.csv has no row for cagg_port (in signoff/pending)
+   N/A   frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells 21961, cell_area_um2 3471.4, wire_length_um 1.2926e+05, power_mw 17.717,
+            bench_release_cycles_per_kiloframe 2998, bench_line_rate_drops 0
+   SIGNOFF OPEN cagg_port (not signed off): 26 passed; open: rtl, record
+
+The run took about 33 minutes (mutants 1,948 s the longest). The rtl check
+notes 61 registers of the RTL and 18 of the netlist without a partner: the
+high register file's read and write address and enable, which synthesis
+shares with the low one's, and registers that lost their names.
