@@ -160,7 +160,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cagg/global_route.tcl 
 # minutes; it writes only its log and congestion report.
 PROBE_STAGE ?= 3_place
 grt-probe-top:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE) \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/global_route_stage.tcl RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE) \
 	  PROBE_STAGE=$(PROBE_STAGE)
 
 # The top's first pass: the detailed router's iterations 0 and 1 (its end

@@ -15,9 +15,10 @@ from the floorplan on, in a work folder of its own. Changes (e35a272):
   160 um) was on such nets.
 - The block buffers stand at 25.92 um instead of 17.28 um, which gives the
   AXI register bank a strip of about 24 um along its pins.
-- make grt-probe-top (flow/cagg/grt_probe.tcl): a global route with five
-  extra rounds after the stage's pin access, on a placed or clocked top,
-  writing only its log and congestion report.
+- make grt-probe-top: a global route with five extra rounds after the
+  stage's pin access, on a placed or clocked top, writing only its log and
+  congestion report (first flow/cagg/grt_probe.tcl, since folded into
+  flow/cagg/global_route_stage.tcl as its probe mode).
 
 Placement (6 threads, beside other runs)
 ----------------------------------------

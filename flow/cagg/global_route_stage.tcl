@@ -12,9 +12,16 @@
 # the platform has no antenna diode. Slack on the global routes is reported
 # after the database is written.
 # Run through the flow's 'run' target with RUN_LOG_NAME_STEM=5_1_grt.
+#
+# As a probe (PROBE_STAGE set to a stage stem such as 3_place or 4_cts, make
+# grt-probe-top), it routes that stage's database with five extra rounds
+# after the same hook and pin access, to judge a placement or a tree in
+# minutes, and writes only its log and congestion report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set probe [expr {[info exists ::env(PROBE_STAGE)] && $::env(PROBE_STAGE) ne ""}]
+set stage [expr {$probe ? $::env(PROBE_STAGE) : "4_cts"}]
+load_design $stage.odb $stage.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set access_args ""
@@ -22,18 +29,26 @@ append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$access_args
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+if {$probe} {
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_probe_$stage.rpt \
+    -congestion_iterations 5 -allow_congestion -verbose
+  if {![grt::have_routes]} {
+    utl::error FLW 42 "global route probe left no routes"
+  }
+} else {
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
 
-if {![grt::have_routes]} {
-  utl::error FLW 41 "global route left no routes"
+  if {![grt::have_routes]} {
+    utl::error FLW 41 "global route left no routes"
+  }
+  write_guides $::env(RESULTS_DIR)/route.guide
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+  set_propagated_clock [all_clocks]
+  log_cmd estimate_parasitics -global_routing
+  report_tns
+  report_wns
+  report_worst_slack -min
 }
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-
-set_propagated_clock [all_clocks]
-log_cmd estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
