@@ -22,3 +22,4 @@ cagg_port-10,cagg_port,6_final (ECO second round),+35.9,not read,+9.9,not read,0
 cagg-09,cagg,5_1_grt global route (stage stopped: GRT-0116 on 163 overflow),-34.5 (after the tree),not read,-121.8 (after the tree),163,not run,16522
 cagg-10,cagg,5_route (router iterations 0 and 1),-738.9 (global routes),-722140 (global routes),-508.6 (global routes),158,"13,381 router markers",not read
 cagg-11,cagg,5_1_grt global route,-336.9 (global routes),-69957 (global routes),-375.7 (global routes),858,not run,not read
+cagg-12,cagg,4_cts clock tree (global route stopped; the placement probe read 14179 overflow),not read,not read,not read,14179 (probe on 3_place),not run,not read
