@@ -13,34 +13,46 @@ hardened once and placed eight times, and the top `cagg`.
 
 The routed partition after its ECO (45.36 x 162 um, run cagg_port-10). Its
 placement is in doc/images/cagg_port_placed.png, the placed top (559.9 x
-280.8 um, run cagg-09) in doc/images/cagg_placed.png, and the routed top of
+280.8 um, run cagg-11, channels beside the partitions without rows) in
+doc/images/cagg_placed.png, and the routed top of
 the first pass (run cagg-10, 13,381 router markers left; supplies and fill
 hidden) in doc/images/cagg_routed.png.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at db12ce7: from then on an
-RTL change needs a reason from a report, a review or a failing test. The
-partition has been rebuilt to GDS on that RTL, mended by its scripted ECO (two
-rounds) and run through the full sign-off: 25 checks pass, and what misses is
-in signoff/pending. The top has been placed again with the block buffers
-against the east edge and its clock tree built to plan (run cagg-09). Its
-global route ends at 158 overflow and now writes its database (run cagg-10),
-but the queue band's horizontal nets, the core_clk trunk among them, detour
-far around the residue: slack on the global routes is -738.9 ps for setup
-and -508.6 ps for hold. A full detailed route of that was stopped after 79
-minutes (60,954 violations a fifth into its second iteration), since at that
-rate it would not end within a working session, so the top's
-first pass ends the detailed route after its second iteration (iterations 0
-and 1, 13,381 router markers left) to reach GDS and sign-off however dirty.
-The routed top's GDS is written, and its own reports and flat timing show
-what the detours cost: core_clk's mean insertion is 1,089.5 ps at SS with
-705 ps of skew, setup misses by 886 ps at SS and hold by 593 ps at FF. Its scan shift
-passes on all 48 chains. The top's full sign-off (run cagg-10) was started
-on that GDS; the checks that had ended when this was written are in the
-table below. The figures below come from the runs named, on the commits
-named; `runs/` has a record of each. A run of `.ci/run` from a clean checkout
-of 7f06596 passed its 13 steps in 38 minutes (3 threads, at low priority beside a detailed route).
+RTL change needs a reason from a report, a review or a failing test.
+
+Both levels have a routed database, GDS and a full sign-off report. The
+partition, rebuilt on the frozen RTL and mended by its scripted ECO (two
+rounds), ends its full sign-off SIGNOFF OPEN: 26 checks pass, and its RTL
+register matching and record are open (signoff/pending). The top's first
+pass (run cagg-10) is routed however dirty: its global route left 158
+overflow, met by long detours of the queue band's horizontal nets, the
+core_clk trunk among them, and its detailed route was ended after the
+router's second iteration with 13,381 markers. Its GDS is written, its scan
+shift passes on all 48 chains, and every sign-off check has judged it once
+(three runs on the same database): size, electrical, slack, lvs, routing,
+drc, clocks and levels fail, each with its figure in signoff/pending. The
+detours cost the clock tree and timing: core_clk's mean insertion is
+1,089.5 ps at SS with 705 ps of skew, setup misses by 886 ps at SS and hold
+by 593 ps at FF.
+
+The cure is in the floorplan. Run cagg-11 cut the rows out of the channels
+beside the partitions, where placement had put about 9,600 cells whose nets
+crossed the partitions: slack on the global routes rose to -336.9 ps for
+setup and -375.7 ps for hold, but 858 overflow remained at the queue band's
+east end, where the band's east-west traffic to the merge has M6 alone over
+the queue SRAMs and M4 in a 23 um strip above them. A die 21.6 um taller,
+with a strip at the band's foot (run cagg-12), made it worse (14,179
+overflow in the placement probe against 2,115) and was reverted: the
+merge's cells stand in a dense stripe along the east column's west edge,
+and what that junction needs is room, not more height along the band.
+
+The figures below come from the runs named, on the commits named; `runs/`
+has a record of each. A run of `.ci/run` from a clean checkout of 7f06596
+passed its 13 steps in 38 minutes (3 threads, at low priority beside a
+detailed route).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -58,7 +70,7 @@ of 7f06596 passed its 13 steps in 38 minutes (3 threads, at low priority beside 
 | partition crossings, slew | pass | pass (the reset synchronizer and the 7 slew pins are closed) | cagg_port-09 and 09c signoff (e7d7caa, b6803f6) |
 | partition routing, LVS | clean | 0 router markers, LVS clean | cagg_port-10 signoff (f9ad754) |
 | partition DRC, IR drop | clean, 1% | 0, 0.30% | cagg_port-10 signoff (f9ad754) |
-| partition full sign-off | SIGNOFF PASS | 25 checks pass; RTL register matching and the record are open, in signoff/pending (the run also failed slack only on the setup row, since removed) | cagg_port-10 signoff (f9ad754) |
+| partition full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (slack 42 of 42, drc, lvs, routing, ir, clocks, electrical among them); rtl (registers that synthesis merged or left without a name, not matched to the RTL) and record are open, in signoff/pending | signoff run signoff/cagg_port.toml on cagg_port-10 (ca6fc5f) |
 | top instances | about 17,000 | 113,436 standard cells after the tree (96,529 after synthesis) | make report-cells-top on cagg-09's tree (d1d6e2e) |
 | top placed setup, SS | within about 5% | +0.3 ps after the placement repair (func, ideal clocks) | cagg-09 (e662b8d) |
 | SLVT share | at most 35% | partition 6.5% of cells after the ECO, top 2.6% after the tree | make report-cells-port on cagg_port-10 (f9ad754), make report-cells-top on cagg-09's tree (d1d6e2e) |
@@ -73,27 +85,29 @@ of 7f06596 passed its 13 steps in 38 minutes (3 threads, at low priority beside 
 | top routed timing, the flow's final report | setup and hold met | setup -886.4 ps (TNS -1,139.8 ns, 5,551 endpoints), hold -578.8 ps (TNS -1,030.5 ns, 6,136 endpoints), clock skew 794 ps; the flow's own drop analysis 0.79% | cagg-10 6_report (4ece0cb) |
 | top after the tree | setup and hold met | setup -34.5 ps at one endpoint (u_queue0.mark_valid); hold -121.8 ps, TNS -15.1 ns, on scan inputs of the AXI master's data registers | cagg-09 (061443a) |
 | top global route | no overflow | 158 after 15 extra iterations (M4 142, M6 15, M7 1), 2,540 s on 14 threads; slack on the global routes: setup -738.9 ps at SS, hold -508.6 ps at FF, 4,593 setup endpoints under zero | cagg-10 (0775cb5) |
+| top global route, channels cleared | no overflow | 858 after 15 extra iterations (M4 652, M6 136), 2,653 s on 12 threads; slack on the global routes: setup -336.9 ps, hold -375.7 ps; placement probe (five extra iterations) 2,115 against cagg-10's 2,574; a taller die (cagg-12) read 14,179 in the probe and was reverted | cagg-11 (e35a272), cagg-12 (working tree, not kept) |
 | top detailed route | clean | 13,381 router markers after the router's iterations 0 and 1 (1,502 shorts, most in the AXI strip and at the merge column's north end), 9,003 s on 14 threads | cagg-10 (4ece0cb) |
-| top sign-off, checks ended so far | SIGNOFF PASS | pass: lock, design, bench (24 of 24), structure, placement, coverage, crossings (14 of 14), equiv, grid, gatesim (22 of 22), mutants, power, macros, parasitics, corners, rtl (6 of 6), ir (drop 0.76% on VDD, 0.75% on VSS). Fail: size (88,082 cells, at most 51,000), electrical (slew on 7,549 pins at SS, worst a top scan input's SI at 1.838 ns, and 21 pins over capacitance), slack (18 of 42 items: setup -886.4 ps, hold -552.0 ps at SS in func; hold in shift -552.0 ps on a D pin; output hold of axi_wdata -343.8 ps and of scan_out), lvs (592 shorts, VDD to VSS among them). Not ended when this was written: routing, drc, clocks, sdc, constrained, exceptions and the project checks | signoff run signoff/cagg.toml on cagg-10 (65112e0) |
+| top full sign-off | SIGNOFF PASS | every check judged once, in three runs on the same database and GDS. Pass: lock, design, bench (24 of 24), structure, placement, coverage, crossings (14 of 14), equiv, grid, gatesim (22 of 22), mutants, power, macros, parasitics, corners, rtl (6 of 6), ir (0.76% VDD, 0.75% VSS), sdc, constrained, exceptions. Fail: size (88,082 cells, at most 51,000), electrical (slew on 7,549 pins, worst 1.838 ns at a top scan input; 21 pins over capacitance), slack (18 of 42: setup -886.4 ps, hold -552.0 ps at SS in func; output hold of axi_wdata -343.8 ps and of scan_out), lvs (592 shorts, VDD to VSS among them), routing (12,614 rule violations), drc (1,777 judged markers on 325 of 1,624 windows), clocks (core_clk port skew 0.489 ns against 0.043 ns; clock slew 206.6 ps at TT on 21 pins), levels (the partition's run is OPEN). Goals and record not judged (the bench figures come only with the bench check; no row in runs/signoff.csv). Every miss is in signoff/pending | signoff run signoff/cagg.toml on cagg-10 (65112e0), then --only for the checks it had not ended (8e0e435 records them) |
 | top flat timing, routed | met in every mode and corner | func: core_clk setup -886.4 / -622.5 / -482.5 ps and hold -552.0 / -577.2 / -592.8 ps at SS / TT / FF; cfg_clk hold -106.6 to -141.4 ps; rx clocks' hold -1.1 to -3.4 ps at FF; shift: scan_clk hold -483.4 ps at SS, -407.1 ps at FF | make flat-timing on cagg-10 (65112e0) |
 | top scan shift, routed | every chain | 48 chains pass (1,807 shift cycles, 1,495 s) | make scan-shift-top-routed on cagg-10 (65112e0) |
 
 Open items:
 
-- The top's routing is not clean and its sign-off is not done. The global
-  route (run cagg-10) leaves 158 overflow over partition 7 and in the queue
-  band, and meets it by long detours: the core_clk trunk net at the band's
-  foot, about 103 um in a straight line, carries 87.6 fF, and its child is
-  reached 195 ps later at FF. The band's horizontal wiring has M6 alone over
-  the queue SRAMs and the partitions; the cure is in the floorplan (room for
-  horizontal wiring across the band, or the read bus and the trunk out of
-  it), not in the router's settings. The top's first pass ends its detailed
-  route after two iterations (make route-top) with 13,381 router markers,
-  1,502 of them shorts. `make signoff` has not run to its end, and make
-  eco-top (written, with buffers on the top's own scan inputs and delay-cell
-  chains for the scan inputs that the hold repair leaves short) has not run
-  on the top: on a route with markers all over, its detailed route would
-  face the whole design's violations.
+- The top's routing is not clean. The first pass (run cagg-10) left 158
+  overflow after its global route and met it by long detours: the core_clk
+  trunk net at the band's foot, about 103 um in a straight line, carries
+  87.6 fF, and its child is reached 195 ps later at FF. Its detailed route
+  ended after two iterations (make route-top) with 13,381 router markers,
+  1,502 of them shorts, and its sign-off fails routing, drc and lvs. With the
+  channels beside the partitions cleared (cagg-11), the detours are shorter
+  but 858 overflow remains where the band's traffic meets the merge (x 360
+  to 440 um): M6 alone over the queue SRAMs, M4 in the strip above them. The
+  merge stands in a dense stripe along the east column's west edge. The next
+  floorplan step is room at that junction (the M6 supply straps over the
+  queue SRAMs, about a fifth of M6 there, are being tried: run cagg-13), then
+  a full detailed route. `make signoff` has not run to its end, and make
+  eco-top (buffers on the top's own scan inputs, delay-cell chains for the
+  scan inputs that the hold repair leaves short) has not run on the top.
 - The top's scan inputs scan_in[32] to scan_in[47] meet a scan flop with no
   buffer; the sign-off's slew check reads 1.838 ns at the worst of them.
   make eco-top buffers them.
@@ -102,27 +116,36 @@ Open items:
   top's worst shift hold, -552.0 ps at SS, is the same D path as its worst
   func hold. The shift session of the ECO repairs hold with scan_en free,
   which takes these D paths in as well.
-- The top's clock windows miss (signoff/pending): core_clk spans 153.5 ps at
-  SS and 165.2 ps at FF once the partitions' own spread and the SRAM pins are
-  counted, its top registers' skew is 112.8 and 126.1 ps at TT and FF, and
-  each receive clock's window is 89.8 to 94.3 ps, its latest register a scan
-  lock-up latch.
+- The top's clock windows miss (signoff/pending): on the routed first pass
+  core_clk's mean insertion is 1,089.5 ps at SS with 704.9 ps of register
+  skew, and the sign-off's port skew of core_clk is 0.489 ns against
+  0.043 ns; after the tree it had been 609.7 ps with a window of 153.5 to
+  165.2 ps (cagg-09). Each receive clock's window is 87.3 to 94.1 ps, its
+  latest register a scan lock-up latch. cagg-11's tree, with the channels
+  cleared, spreads its registers over 178.0 ps at SS (cagg-09: 97.0 ps).
 - Hold at the top: the AXI master's data registers in the 16 um strip under
   the block buffers are clocked up to 75 ps behind the mean at SS, because
   legalization left their leaf buffers' parents up to 65 um away (no room in
   the strip). Their scan inputs miss hold by 121.8 ps after the repair. An
   experiment that moved such parents to their leaves' centre gained 9 ps of
-  hold; the strip needs room for them (run cagg-09).
+  hold; the strip needs room for them (run cagg-09). The block buffers now
+  stand 8.64 um higher (cagg-11), and hold there after cagg-11's tree is
+  -112.4 ps.
 - The top holds far more logic than planned: 96,529 cells after synthesis
   against 17,000 (the limit's 34,000 planned cells allow 51,000). The eight
   queues take about 36,000 cells and the merge about 19,000 (28 pairwise
   64-bit compares). The sign-off's size check will fail until this is reduced.
 - The east column is used mostly along its west side (see the placement
   picture), where the merge packs densely, and the channels between the queue
-  SRAMs are full; the queue band's east-west traffic crosses the SRAMs and
-  the partitions on M6 alone.
-- The partition's sign-off misses (signoff/pending): registers that
-  synthesis merged and the RTL check cannot match. Its own clock report
+  SRAMs are full; the queue band's east-west traffic crosses the SRAMs on M6
+  alone.
+- The partition's sign-off is OPEN (signoff/pending): 61 registers of the
+  RTL have no partner in the netlist (the high register file's addresses
+  and enables, which synthesis shares with the low one's), 18 registers of
+  the netlist lost their names in synthesis, and the RTL check cannot prove
+  the 1,914 registers behind them; the equivalence with the synthesized
+  netlist passes. Keeping register names in synthesis needs a rebuild of
+  the partition. Its own clock report
   misses the core_clk window with the register file read clocks (143.2 ps at
   SS, 102.2 ps at TT against 100 ps): the read clocks are tapped 82 ps ahead
   of the registers' mean. Setup at SS, open in cagg_port-09c, was closed by a
