@@ -37,6 +37,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_LEVEL_DIR)/regions.tcl
 export PRE_TAPCELL_TCL = $(FLOW_LEVEL_DIR)/channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_LEVEL_DIR)/detail_place.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/band_straps.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

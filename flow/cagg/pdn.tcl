@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 feeds the rails in the channels and strips, M6 crosses the partitions'
 # M5 supply pins, and M7 carries the block's own supply pins. The M6 to M7
 # vias are spread to a 78 nm cut pitch, since pdngen's default array breaks
-# the V6 spacing rule.
+# the V6 spacing rule. Over the queue SRAMs the M6 straps are cut back after
+# the grid is built (band_straps.tcl, the stage's POST_PDN_TCL), to leave M6
+# to the queue band's east-west signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
