@@ -23,3 +23,4 @@ cagg-09,cagg,5_1_grt global route (stage stopped: GRT-0116 on 163 overflow),-34.
 cagg-10,cagg,5_route (router iterations 0 and 1),-738.9 (global routes),-722140 (global routes),-508.6 (global routes),158,"13,381 router markers",not read
 cagg-11,cagg,5_1_grt global route,-336.9 (global routes),-69957 (global routes),-375.7 (global routes),858,not run,not read
 cagg-12,cagg,4_cts clock tree (global route stopped; the placement probe read 14179 overflow),not read,not read,not read,14179 (probe on 3_place),not run,not read
+cagg-13,cagg,5_1_grt global route (cagg-11 placement and tree with the M6 straps cut over the queue SRAMs),-232.3 (global routes),-24607 (global routes),-389.2 (global routes),296,not run,not read

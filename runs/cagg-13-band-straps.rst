@@ -1,0 +1,56 @@
+cagg 13: no M6 supply straps over the queue SRAMs
+=================================================
+
+Base: cagg-11's placed and clocked databases (channels beside the
+partitions without rows, block buffers at 25.92 um). The one change:
+flow/cagg/band_straps.tcl, run on copies of cagg-11's 3_place.odb and
+4_cts.odb in a work folder of their own. It cuts the grid's M6 straps back
+to the edges of the 16 queue SRAMs and removes the M5-M6 and M6-M7 vias
+that lay over them:
+
+.. code-block:: text
+
+   Band straps: 38 M6 straps cut into 646 pieces over the queue SRAMs, 5871 vias on M6 removed there
+
+Over the SRAMs, which block M1 to M4, the band's east-west traffic has M6
+alone, and the strap pairs (2 x 0.288 um in every 4.32 um) took about a
+fifth of its tracks: cagg-11's probe found routing cells of capacity 8, or
+3 under a strap pair, overflowing by one or two. The M5 straps over the
+SRAMs keep their vias to the SRAMs' M4 supply bars and reach M6 and M7 in
+the channels between the SRAMs, at the band's foot and in the strip above
+it. check_power_grid on the result: all shapes of VDD and of VSS are
+connected. The M6 routing resources rose from 2,423,099 to 2,512,451.
+
+The flow now runs the script as the power grid stage's POST_PDN_TCL; a run
+of the whole flow with it from the floorplan has not been made yet, so the
+figures below are for cagg-11's placement and tree with the grid changed
+afterwards.
+
+Global route probe (make grt-probe-top on the placed database, 4 threads)
+------------------------------------------------------------------------
+
+============================ ======== ==== ==== ==== =====
+placement and grid           total    M2   M4   M6   other
+============================ ======== ==== ==== ==== =====
+cagg-10                      2,574    216  938  1407 13
+cagg-11                      2,115    98   845  1136 36
+cagg-13 (cagg-11, M6 cut)    634      31   365  235  3
+============================ ======== ==== ==== ==== =====
+
+Global route of the tree (flow/cagg/global_route_stage.tcl, 10 threads)
+------------------------------------------------------------------------
+
+.. code-block:: text
+
+   pin_access 965 s, global route with 15 extra iterations 2,061 s (beside the probe and a CI run)
+   overflow after five extra iterations 733 (cagg-11: 2,668)
+   final: M2 14, M4 236, M6 44, M7 2: total 296 (cagg-11: 858, cagg-10: 158)
+   slack on the global routes: setup wns -232.31 ps, tns -24,607 ps; hold -389.16 ps
+   (cagg-11: -336.85 ps, -69,957 ps, -375.71 ps; cagg-10: -738.9 ps, -722,141 ps, -508.6 ps)
+
+What overflow remains lies in the strip above queue 7's SRAMs next to the
+east column (x 400 to 440 um, y 240 to 280 um, M4), where the band's top
+strip meets the merge's stripe; the router asks for M5 to M7 to be derated
+less (GRT-0704). Setup on the global routes is the best of the three runs;
+hold is about the same as cagg-11's and is left to the ECO on the routed
+top. No detailed route was started in this working session.

@@ -48,11 +48,18 @@ with a strip at the band's foot (run cagg-12), made it worse (14,179
 overflow in the placement probe against 2,115) and was reverted: the
 merge's cells stand in a dense stripe along the east column's west edge,
 and what that junction needs is room, not more height along the band.
+Cutting the grid's M6 straps back over the queue SRAMs, which took about a
+fifth of M6 there (run cagg-13, on cagg-11's placement and tree), gave the
+band's traffic that room: the global route ends at 296 overflow, all in
+the strip above queue 7's SRAMs, and setup on the global routes is
+-232.3 ps. The flow now cuts them after the power grid; no detailed route
+has run on it yet.
 
 The figures below come from the runs named, on the commits named; `runs/`
-has a record of each. A run of `.ci/run` from a clean checkout of 7f06596
-passed its 13 steps in 38 minutes (3 threads, at low priority beside a
-detailed route).
+has a record of each. A run of `.ci/run` from a clean checkout of 0efcea3
+passed its 13 steps in about 43 minutes (3 threads, at low priority beside
+a global route); later commits change the top's grid hook, records and
+documents, which its steps do not run.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -86,6 +93,7 @@ detailed route).
 | top after the tree | setup and hold met | setup -34.5 ps at one endpoint (u_queue0.mark_valid); hold -121.8 ps, TNS -15.1 ns, on scan inputs of the AXI master's data registers | cagg-09 (061443a) |
 | top global route | no overflow | 158 after 15 extra iterations (M4 142, M6 15, M7 1), 2,540 s on 14 threads; slack on the global routes: setup -738.9 ps at SS, hold -508.6 ps at FF, 4,593 setup endpoints under zero | cagg-10 (0775cb5) |
 | top global route, channels cleared | no overflow | 858 after 15 extra iterations (M4 652, M6 136), 2,653 s on 12 threads; slack on the global routes: setup -336.9 ps, hold -375.7 ps; placement probe (five extra iterations) 2,115 against cagg-10's 2,574; a taller die (cagg-12) read 14,179 in the probe and was reverted | cagg-11 (e35a272), cagg-12 (working tree, not kept) |
+| top global route, no M6 straps over the queue SRAMs | no overflow | 296 after 15 extra iterations (M4 236, M6 44), all in the strip above queue 7's SRAMs next to the east column; slack on the global routes: setup -232.3 ps (TNS -24.6 ns), hold -389.2 ps; probe on the placed database 634 | cagg-13: flow/cagg/band_straps.tcl (1e0b7ba) on cagg-11's placement and tree |
 | top detailed route | clean | 13,381 router markers after the router's iterations 0 and 1 (1,502 shorts, most in the AXI strip and at the merge column's north end), 9,003 s on 14 threads | cagg-10 (4ece0cb) |
 | top full sign-off | SIGNOFF PASS | every check judged once, in three runs on the same database and GDS. Pass: lock, design, bench (24 of 24), structure, placement, coverage, crossings (14 of 14), equiv, grid, gatesim (22 of 22), mutants, power, macros, parasitics, corners, rtl (6 of 6), ir (0.76% VDD, 0.75% VSS), sdc, constrained, exceptions. Fail: size (88,082 cells, at most 51,000), electrical (slew on 7,549 pins, worst 1.838 ns at a top scan input; 21 pins over capacitance), slack (18 of 42: setup -886.4 ps, hold -552.0 ps at SS in func; output hold of axi_wdata -343.8 ps and of scan_out), lvs (592 shorts, VDD to VSS among them), routing (12,614 rule violations), drc (1,777 judged markers on 325 of 1,624 windows), clocks (core_clk port skew 0.489 ns against 0.043 ns; clock slew 206.6 ps at TT on 21 pins), levels (the partition's run is OPEN). Goals and record not judged (the bench figures come only with the bench check; no row in runs/signoff.csv). Every miss is in signoff/pending | signoff run signoff/cagg.toml on cagg-10 (65112e0), then --only for the checks it had not ended (8e0e435 records them) |
 | top flat timing, routed | met in every mode and corner | func: core_clk setup -886.4 / -622.5 / -482.5 ps and hold -552.0 / -577.2 / -592.8 ps at SS / TT / FF; cfg_clk hold -106.6 to -141.4 ps; rx clocks' hold -1.1 to -3.4 ps at FF; shift: scan_clk hold -483.4 ps at SS, -407.1 ps at FF | make flat-timing on cagg-10 (65112e0) |
@@ -102,10 +110,11 @@ Open items:
   channels beside the partitions cleared (cagg-11), the detours are shorter
   but 858 overflow remains where the band's traffic meets the merge (x 360
   to 440 um): M6 alone over the queue SRAMs, M4 in the strip above them. The
-  merge stands in a dense stripe along the east column's west edge. The next
-  floorplan step is room at that junction (the M6 supply straps over the
-  queue SRAMs, about a fifth of M6 there, are being tried: run cagg-13), then
-  a full detailed route. `make signoff` has not run to its end, and make
+  merge stands in a dense stripe along the east column's west edge. With
+  the M6 supply straps cut back over the queue SRAMs (cagg-13), 296
+  overflow remains, in the strip above queue 7's SRAMs next to the east
+  column; the whole flow with that grid, from the floorplan, and a full
+  detailed route have not run. `make signoff` has not run to its end, and make
   eco-top (buffers on the top's own scan inputs, delay-cell chains for the
   scan inputs that the hold repair leaves short) has not run on the top.
 - The top's scan inputs scan_in[32] to scan_in[47] meet a scan flop with no
