@@ -10,6 +10,8 @@
 # supply bars and reach M6 and M7 in the channels between the SRAMs, at the
 # band's foot and in the strip above it.
 
+source $::env(FLOW_LEVEL_DIR)/plan.tcl
+
 set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 
@@ -69,17 +71,7 @@ foreach net_name {VDD VSS} {
       foreach ram $rams {
         lassign $ram rx0 ry0 rx1 ry1
         if {$y1 <= $ry0 || $y0 >= $ry1} continue
-        set kept {}
-        foreach piece $pieces {
-          lassign $piece px0 px1
-          if {$rx1 <= $px0 || $rx0 >= $px1} {
-            lappend kept $piece
-            continue
-          }
-          if {$rx0 > $px0} { lappend kept [list $px0 $rx0] }
-          if {$rx1 < $px1} { lappend kept [list $rx1 $px1] }
-        }
-        set pieces $kept
+        set pieces [cut_span $pieces $rx0 $rx1]
       }
       if {$pieces eq [list [list $x0 $x1]]} continue
       set shape [$sbox getWireShapeType]

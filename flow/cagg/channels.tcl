@@ -52,18 +52,7 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] origin_x origin_y
   set pieces [list [list [$box xMin] [$box xMax]]]
   foreach channel $channels {
-    lassign $channel cx0 cx1
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece px0 px1
-      if {$cx1 <= $px0 || $cx0 >= $px1} {
-        lappend kept $piece
-        continue
-      }
-      if {$cx0 > $px0} { lappend kept [list $px0 $cx0] }
-      if {$cx1 < $px1} { lappend kept [list $cx1 $px1] }
-    }
-    set pieces $kept
+    set pieces [cut_span $pieces {*}$channel]
   }
   if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} continue
   set name [$row getName]

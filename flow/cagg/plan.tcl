@@ -31,6 +31,22 @@ proc top_partition_x {port} {
   return [expr {$top_channel + $port * ([lindex $top_partition_size 0] + $top_channel)}]
 }
 
+# The pieces of a list of x spans ({x0 x1} each) left once the span from x0
+# to x1 is taken out, for the hooks that cut rows and straps
+proc cut_span {pieces x0 x1} {
+  set kept {}
+  foreach piece $pieces {
+    lassign $piece px0 px1
+    if {$x1 <= $px0 || $x0 >= $px1} {
+      lappend kept $piece
+      continue
+    }
+    if {$x0 > $px0} { lappend kept [list $px0 $x0] }
+    if {$x1 < $px1} { lappend kept [list $x1 $px1] }
+  }
+  return $kept
+}
+
 # Queue band, its foot 4.32 um above the partitions
 set top_queue_y 172.8
 
