@@ -54,3 +54,26 @@ strip meets the merge's stripe; the router asks for M5 to M7 to be derated
 less (GRT-0704). Setup on the global routes is the best of the three runs;
 hold is about the same as cagg-11's and is left to the ECO on the routed
 top. No detailed route was started in this working session.
+
+Worst paths on the global routes
+--------------------------------
+
+A session on the result (estimate_parasitics -global_routing, the flow's
+load script and RC settings, as in the stage's own slack report):
+
+.. code-block:: text
+
+   setup -232.3 ps at SS: u_queue1.read_word_q[78] (x about 60 um) to
+        u_merge.g_port[1].ahead_units_q[0][13] in the east column; the last net,
+        behind place18512 (BUFx3, 53.9 fF, 134.8 ps slew), takes 356 ps; the data
+        crosses the band in one cycle, and the stage repairs nothing
+        (SKIP_INCREMENTAL_REPAIR = 1)
+   hold -389.2 ps at FF: u_core_regs.flush_timeout[3] to u_core_regs.count_q[1][39]
+   worst 2,000 setup endpoints, by unit of those under zero: u_queue5 175,
+        u_queue0 98, u_merge 80, u_core_regs 61, u_read_bus2 50, u_read_bus3 46,
+        u_packer 34, u_queue4 30, u_dedup 24, u_regs 15, u_axi 14
+
+The worst setup paths now end in long single-cycle nets from the western
+queues to the merge, which a repair on the global routes would buffer; the
+read bus has its register stages, the queues' stamps and lengths to the
+merge have none.
