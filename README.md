@@ -219,6 +219,7 @@ checks (each must be seen to fail).
 | `make eco-port` | the ECO on the routed partition (scan port buffers, hold, neighbouring nets rerouted), then a second round from its extracted result |
 | `make views-port` | the partition's LEF and one Liberty view a corner, from the database after the ECO |
 | `make cts-top`, `grt-top`, `route-top`, `final-top` | the same stages for the top |
+| `make grt-probe-top` | a global route with five extra rounds on the placed top (PROBE_STAGE=4_cts: on its clock tree), to judge a placement; writes only its log and congestion report |
 | `make ci-flow` | the partition from a clean folder through placement, with its checks |
 | `make early` | `signoff run --early` of both levels |
 | `make check-floorplan` | utilization, channels, outline, pin sides, macro orientation, chains, layers |
