@@ -56,13 +56,9 @@ the strip above queue 7's SRAMs, and setup on the global routes is
 has run on it yet.
 
 The figures below come from the runs named, on the commits named; `runs/`
-has a record of each. A run of `.ci/run` from a clean checkout of 0efcea3
-passed its 13 steps in about 43 minutes (3 threads, at low priority beside
-a global route). Later commits change the top's flow hooks, which no CI
-step runs, a procedure in the top's plan file, which the floorplan check
-reads (make check-floorplan-port, check-floorplan-bad and
-report-floorplan-bad give the same results on it), and records and
-documents.
+has a record of each. A run of `.ci/run` from a clean checkout of 0e9ca39
+passed its 13 steps in about 38 minutes (8 threads); later commits change
+only this README.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
