@@ -24,14 +24,19 @@ level        module                       instances  SRAM macros                
 ============ ============================ ========== ==================================== ===============
 partition    ``cagg_port``, placed as      22,000     2 x ``fakeregfile_128x64`` (FIFO)    M1 to M5
              ``u_port0`` to ``u_port7``
-top          ``cagg``                      17,000     16 x ``fakeram_256x128`` (queues),   M1 to M7
+top          ``cagg``                      88,000     16 x ``fakeram_256x128`` (queues),   M1 to M7
                                                       1 x ``fakeram7_2048x39``
                                                       (duplicate table), 2 x
                                                       ``fakeram7_64x256`` (block buffers)
 ============ ============================ ========== ==================================== ===============
 
-The instance counts are estimates before synthesis. In all, 8 x 22,000 + 17,000
-= 193,000 instances and 8 x 2 + 16 + 1 + 2 = 35 macros are placed. The
+The partition's count is an estimate before synthesis. The top was first
+planned at 17,000 instances; its first synthesis gave 88,082 cells, buffers and
+ties aside, because the eight 256-bit queues (about 36,000 cells) and the merge
+(about 19,000, its 28 pairwise 64-bit compares) are the function as specified.
+The plan therefore gives the top 88,000, and the sign-off's size limit (176,000
+planned cells) follows it. In all, 8 x 22,000 + 88,000 = 264,000 instances and
+8 x 2 + 16 + 1 + 2 = 35 macros are placed. The
 partition parameter ``RULES`` (range 4 to 12) moves the partition size most and
 leaves throughput unchanged. With 8 rules the first placed partition held
 28,338 instances, well above 22,000, so ``RULES`` is set to 4, the value that
@@ -600,8 +605,8 @@ Each SRAM clock pin is tapped 40 to 60 ps ahead of the flops that drive its
 inputs, inside the 100 ps window. The macros need 50 ps of hold at every corner.
 The top has 16 x 138 + 52 + 2 x 264 = 2,788 SRAM inputs, and balanced clocks
 would leave each about 27 ps short at FF, two hold buffers each. That is 406 to
-1,016 um², depending on the cell, against about 196 um² allowed (10% of
-17,000 x 0.115 um²). With the early tap the data changes 40 to 60 ps plus the
+1,016 um², depending on the cell, against about 1,012 um² allowed (10% of
+88,000 x 0.115 um²), the whole budget. With the early tap the data changes 40 to 60 ps plus the
 flop's clock-to-output after the macro's edge. The flop-to-pin paths carry no
 logic, so they can give up that much setup. The FIFO macros in the partition
 are treated the same way, and their write masks are tied.
@@ -674,7 +679,9 @@ static IR drop                  1% (partition), 2% (top)                        
 ``rx_clk`` tree                 350 ps at SS, skew 80 ps                           partition
 utilization                     55%                                                partition
 channels                        at most 12 um (8 um planned)                       top
-outline                         about 2:1                                          top
+outline                         about 2:1, at most 160,000 um² (559.9 x 280.8 um   top
+                                now, 2% left for rework)
+outline                         at most 7,350 um² (45.36 x 162 um now)             partition
 scan chains                     under 1,500 flops each                             both
 =============================== ================================================== ==========
 

@@ -1,7 +1,10 @@
 # Lemvig-CAGG top level, with eight cagg_port partitions.
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Twice the planned size. The plan's 17,000 was corrected after the first
+# synthesis to 88,000 cells: the eight 256-bit queues take about 36,000 and
+# the merge about 19,000.
+cells = 176000
 
 [limits]
 ir_drop_pct = 2.0
@@ -110,3 +113,10 @@ max = 3000
 [[goal]]
 figure = "bench_line_rate_drops"
 max = 0
+
+# Outline: the row of eight partitions at 55% utilization with their
+# channels, the queue band and the east column, at about 2:1
+# (559.9 x 280.8 um), with 2% for rework of the top floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 160000

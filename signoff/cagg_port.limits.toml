@@ -28,3 +28,8 @@ name = "rx_clk"
 modes = ["func"]
 period_ns = 2.56
 uncertainty_ns = [0.010, 0.0768]
+
+# Outline at 55% utilization (45.36 x 162 um).
+[[goal]]
+figure = "die_area_um2"
+max = 7350
