@@ -345,10 +345,11 @@ REPORT_SHOW = awk '/^=== /{shown = 1} (shown && !/^Warning|^\[WARNING/) || /^Err
 .PHONY: report-cells-port report-cells-top report-cells-bad \
   report-clocks-port report-clocks-top report-clocks-bad \
   report-floorplan-port report-floorplan-top report-floorplan-bad \
+  report-regions-top report-regions-bad \
   flat-timing flat-timing-port flat-timing-placed flat-timing-bad reports
 
 reports: report-cells-port report-clocks-port report-floorplan-port flat-timing-port \
-  report-cells-top report-clocks-top report-floorplan-top flat-timing
+  report-cells-top report-clocks-top report-floorplan-top report-regions-top flat-timing
 
 report-cells-port report-cells-top: report-cells-%:
 	@mkdir -p $(REPORTS)
@@ -375,6 +376,17 @@ report-floorplan-port report-floorplan-top: report-floorplan-%:
 	LEVEL=$$level CHECK_ODB=$(if $(filter port,$*),$(PORT_ODB),$(TOP_ODB)) \
 	  $(REPORT_OPENROAD) scripts/report_floorplan.tcl > $(REPORTS)/floorplan_$$level.log 2>&1; \
 	status=$$?; $(REPORT_SHOW) $(REPORTS)/floorplan_$$level.log; exit $$status
+
+# Standard-cell area by unit and utilization by placement region of the top,
+# after its tree and repair (or of any database given as TOP_REGIONS_ODB)
+TOP_REGIONS_ODB ?= $(TOP_RESULTS)/4_cts.odb
+REPORT_PYTHON = openroad -python -no_splash -exit
+
+report-regions-top:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) \
+	  $(REPORT_PYTHON) scripts/report_regions.py > $(REPORTS)/regions_cagg.log 2>&1; \
+	status=$$?; $(REPORT_SHOW) $(REPORTS)/regions_cagg.log; exit $$status
 
 # Both modes at every corner, one session each
 FLAT_RUN = failed=0; \
@@ -430,6 +442,13 @@ report-floorplan-bad:
 	@LEVEL=cagg_port CHECK_ODB=$(PORT_PLACED_ODB) REPORT_SETTINGS=tests/cases/floorplan_utilization_40.tcl \
 	  $(REPORT_OPENROAD) scripts/report_floorplan.tcl > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="FAIL cagg_port: utilization"; $(REPORT_BAD)
+
+# A ceiling of 10% must fail every region that holds logic.
+report-regions-bad:
+	@mkdir -p $(REPORTS)
+	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) REPORT_SETTINGS=tests/cases/regions_ceiling_10.py \
+	  $(REPORT_PYTHON) scripts/report_regions.py > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="MISS region utilization: queue channel 1"; $(REPORT_BAD)
 
 # The synthesized netlists serve, since the check stops before parasitics.
 flat-timing-bad:
