@@ -462,27 +462,39 @@ flat-timing-bad:
 # Sign-off of both levels
 # Rebuilds each level to GDS where its inputs changed, then runs the sign-off
 # command on each level and the project's own reports and simulations on the
-# routed databases. Every step runs before the target fails, and each failure
-# is named at the end.
+# routed databases. Independent steps run side by side in three phases, each
+# step with its own log and time in $(SIGNOFF_OUT)/steps (times.txt): the
+# partition's flow beside the top's synthesis; then the top's flow beside the
+# partition's sign-off and reports; then the top's sign-off beside its
+# reports. Every step runs before the target fails, and each failure is named
+# at the end. PORT_CORES and TOP_CORES split the machine between the levels.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_STEPS = signoff-port signoff-top reports four-state scan-shift-port-routed scan-shift-top-routed
+PORT_CORES ?= 4
+TOP_CORES ?= 11
+SIGNOFF_JOBS ?= $(NUM_CORES)
+RUN_STEPS = scripts/run_steps.sh $(SIGNOFF_OUT)/steps
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff reports-port reports-top signoff-port signoff-top scan-shift-port-routed scan-shift-top-routed
 
-signoff: eco-port
-	$(MAKE) views-port
-	$(MAKE) final-top
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+reports-port: report-cells-port report-clocks-port report-floorplan-port flat-timing-port
+reports-top: report-cells-top report-clocks-top report-floorplan-top report-regions-top flat-timing
+
+signoff:
+	@rm -f $(SIGNOFF_OUT)/steps/times.txt; failed=""; \
+	$(RUN_STEPS) "eco-port NUM_CORES=$(NUM_CORES)" "synth-top NUM_CORES=1" || failed="$$failed phase-1"; \
+	$(RUN_STEPS) "views-port NUM_CORES=$(PORT_CORES)" || failed="$$failed views-port"; \
+	$(RUN_STEPS) "final-top NUM_CORES=$(TOP_CORES)" "signoff-port SIGNOFF_JOBS=$(PORT_CORES)" \
+	  "reports-port -k" "four-state" "scan-shift-port-routed" || failed="$$failed phase-2"; \
+	$(RUN_STEPS) "signoff-top SIGNOFF_JOBS=$(NUM_CORES)" "reports-top -k" "scan-shift-top-routed" || failed="$$failed phase-3"; \
+	cat $(SIGNOFF_OUT)/steps/times.txt; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (see $(SIGNOFF_OUT)/steps)"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 signoff-port:
-	$(SIGNOFF) run signoff/cagg_port.toml --out $(SIGNOFF_OUT)/cagg_port
+	$(SIGNOFF) run signoff/cagg_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cagg_port
 
 signoff-top:
-	$(SIGNOFF) run signoff/cagg.toml --out $(SIGNOFF_OUT)/cagg
+	$(SIGNOFF) run signoff/cagg.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cagg
 
 scan-shift-port-routed:
 	$(MAKE) scan-shift-port SCAN_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb
