@@ -515,6 +515,65 @@ if {[info exists cts_detached]} {
   }
 }
 
+# Lock-up latches
+# A lock-up latch launches on the falling edge, and at the slow corner the
+# fall comes through the tree about 30 ps after the rise (cagg_port-11:
+# scan_lockup_0_0 at 330.2 ps, the latest flop on its leaf at 303.1 ps). Each
+# latch that falls after its clock's mean is moved one buffer up its branch,
+# and moved back where that leaves it further from the mean.
+proc fall_latency {clock pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
+  return [expr {([dict get $arrival $clock slow] - [clock_start $clock]) * 1e12}]
+}
+
+set lockups {}
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set leaf [$iterm getNet]
+  if {$leaf eq "NULL"} continue
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set clock [get_name $clocks]
+  set before [fall_latency $clock $pin]
+  set mean [clock_mean $clock]
+  if {$before <= $mean} continue
+  set parent "NULL"
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      set parent [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "NULL"} continue
+  lappend lockups [list $inst $iterm $leaf $parent $pin $clock $before $mean]
+}
+foreach entry $lockups {
+  lassign $entry inst iterm leaf parent
+  $iterm disconnect
+  $iterm connect $parent
+}
+if {[llength $lockups]} {
+  refresh_parasitics
+  set moved_back 0
+  foreach entry $lockups {
+    lassign $entry inst iterm leaf parent pin clock before mean
+    set after [fall_latency $clock $pin]
+    if {abs($after - $mean) >= abs($before - $mean)} {
+      $iterm disconnect
+      $iterm connect $leaf
+      incr moved_back
+      set kept "stays on [$leaf getName]"
+    } else {
+      set kept "moves to [$parent getName]"
+    }
+    puts [format "clock %s: lock-up latch %s falls at %.1f ps, %.1f ps one buffer up (mean %.1f ps): %s" \
+      $clock [$inst getName] $before $after $mean $kept]
+  }
+  if {$moved_back} { refresh_parasitics }
+}
+
 # Virtual clocks and clocks that reach no register have nothing to report.
 foreach clock [lmap item [all_clocks] {get_name $item}] {
   if {[catch {format "mean insertion %.1f ps, register spread %.1f ps" [clock_mean $clock] [clock_spread $clock]} figures]} continue
