@@ -110,6 +110,21 @@ proc check_edge {level edge pins layer} {
   }
 }
 
+# Every signal port stands in the plan's pin lists
+proc check_planned {level planned} {
+  set bad 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $planned} {
+      fail $level "pin [$bterm getName] is not in the pin plan"
+      incr bad
+    }
+  }
+  if {!$bad} {
+    pass $level "every signal pin is in the pin plan"
+  }
+}
+
 # No pin or supply wire above the top layer; supply pins on it
 proc check_layers {level settings top_layer} {
   set block [ord::get_db_block]
@@ -268,6 +283,7 @@ if {$level eq "cagg_port"} {
     foreach edge {south north west} {
       check_edge $level $edge $port_pins($edge) $port_pin_layer($edge)
     }
+    check_planned $level [concat $port_pins(south) $port_pins(north) $port_pins(west) $port_pins(east)]
     set files [instances_of $port_macro_master]
     if {[llength $files] != 2} {
       fail $level "[llength $files] $port_macro_master instances, planned 2"
@@ -330,6 +346,7 @@ if {$level eq "cagg"} {
     foreach edge {south north} {
       check_edge $level $edge $top_pins($edge) $top_pin_layer($edge)
     }
+    check_planned $level [concat $top_pins(south) $top_pins(north)]
 
     # Macro orientations
     set bad 0

@@ -74,7 +74,7 @@ set top_pins(north) [concat \
   cfg_clk cfg_rst_n reg_req reg_write [bus_bits reg_addr 0 15] [bus_bits reg_wdata 0 31] \
   reg_ack reg_err [bus_bits reg_rdata 0 31] \
   ts_clk [bus_bits time_gray 0 63] \
-  scan_en [bus_bits scan_in 0 39] [bus_bits scan_out 0 39]]
+  scan_en [bus_bits scan_in 0 47] [bus_bits scan_out 0 47]]
 
 set top_pin_layer(south) M3
 set top_pin_layer(north) M3
