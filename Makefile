@@ -343,13 +343,15 @@ REPORT_STA = FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit
 REPORT_SHOW = awk '/^=== /{shown = 1} (shown && !/^Warning|^\[WARNING/) || /^Error|^\[ERROR/'
 
 .PHONY: report-cells-port report-cells-top report-cells-bad \
+  report-hold-port report-hold-top report-hold-bad \
   report-clocks-port report-clocks-top report-clocks-bad \
   report-floorplan-port report-floorplan-top report-floorplan-bad \
   report-regions-top report-regions-bad \
   flat-timing flat-timing-port flat-timing-placed flat-timing-bad reports
 
 reports: report-cells-port report-clocks-port report-floorplan-port flat-timing-port \
-  report-cells-top report-clocks-top report-floorplan-top report-regions-top flat-timing
+  report-cells-top report-clocks-top report-floorplan-top report-regions-top flat-timing \
+  report-hold-port report-hold-top
 
 report-cells-port report-cells-top: report-cells-%:
 	@mkdir -p $(REPORTS)
@@ -357,6 +359,19 @@ report-cells-port report-cells-top: report-cells-%:
 	LEVEL=$$level CHECK_ODB=$(if $(filter port,$*),$(PORT_ODB),$(TOP_ODB)) \
 	  $(REPORT_OPENROAD) scripts/report_cells.tcl > $(REPORTS)/cells_$$level.log 2>&1; \
 	status=$$?; $(REPORT_SHOW) $(REPORTS)/cells_$$level.log; exit $$status
+
+# Hold buffers by class of path, after the cell report that counts them, on
+# the final database of each level (the top's after its ECO where it stands)
+HOLD_TOP_ODB ?= $(TOP_ROUTED_ODB)
+HOLD_REPORT = LEVEL=$$level CHECK_ODB=$$odb $(REPORT_OPENROAD) scripts/report_cells.tcl > $$log 2>&1; \
+	cells=$$?; \
+	LEVEL=$$level CHECK_ODB=$$odb CELL_LOG=$$log $(REPORT_OPENROAD) scripts/report_hold_buffers.tcl >> $$log 2>&1; \
+	classes=$$?; status=$$(( cells || classes ))
+
+report-hold-port report-hold-top: report-hold-%:
+	@mkdir -p $(REPORTS)
+	@level=$(if $(filter port,$*),cagg_port,cagg); odb=$(if $(filter port,$*),$(PORT_ODB),$(HOLD_TOP_ODB)); \
+	log=$(REPORTS)/hold_$$level.log; $(HOLD_REPORT); $(REPORT_SHOW) $$log; exit $$status
 
 # One corner a session, and every corner runs before the target fails.
 report-clocks-port report-clocks-top: report-clocks-%:
@@ -382,9 +397,11 @@ report-floorplan-port report-floorplan-top: report-floorplan-%:
 TOP_REGIONS_ODB ?= $(TOP_RESULTS)/4_cts.odb
 REPORT_PYTHON = openroad -python -no_splash -exit
 
+# DRC_REPORT may name a detailed router's report, whose markers are then
+# counted by region.
 report-regions-top:
 	@mkdir -p $(REPORTS)
-	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) \
+	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) DRC_REPORT=$(DRC_REPORT) \
 	  $(REPORT_PYTHON) scripts/report_regions.py > $(REPORTS)/regions_cagg.log 2>&1; \
 	status=$$?; $(REPORT_SHOW) $(REPORTS)/regions_cagg.log; exit $$status
 
@@ -431,6 +448,22 @@ report-cells-bad:
 	  $(REPORT_OPENROAD) scripts/report_cells.tcl > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="MISS SLVT share"; $(REPORT_BAD)
 
+# A hold buffer budget of 0.1% must fail the partition, and the class split
+# must fail against a cell report that counts one buffer.
+report-hold-bad:
+	@mkdir -p $(REPORTS)
+	@level=cagg_port; odb=$(PORT_ODB); log=$(REPORTS)/$@.log; \
+	export REPORT_SETTINGS=tests/cases/hold_budget_0p1pct.tcl; $(HOLD_REPORT); \
+	expected="MISS hold buffer area"; $(REPORT_BAD)
+	@sed 's/^hold buffers [0-9]* /hold buffers 1 /' $(REPORTS)/$@.log > $(REPORTS)/$@-count.cells
+	@log=$(REPORTS)/$@-count.log; \
+	LEVEL=cagg_port CHECK_ODB=$(PORT_ODB) CELL_LOG=$(REPORTS)/$@-count.cells \
+	  $(REPORT_OPENROAD) scripts/report_hold_buffers.tcl > $$log 2>&1; status=$$?; \
+	$(REPORT_SHOW) $$log; \
+	if [ $$status -eq 0 ]; then echo "$@: the class split passed against a count of one"; exit 1; fi; \
+	grep -q "FAIL hold classes" $$log || { echo "$@: the class split failed, but not with 'FAIL hold classes'"; exit 1; }; \
+	echo "$@: the class split failed against a count of one, as it must"
+
 report-clocks-bad:
 	@mkdir -p $(REPORTS)
 	@LEVEL=cagg_port CORNER=SS CHECK_ODB=$(PORT_CTS_ODB) REPORT_SETTINGS=tests/cases/clocks_rx_skew_5ps.tcl \
@@ -443,12 +476,16 @@ report-floorplan-bad:
 	  $(REPORT_OPENROAD) scripts/report_floorplan.tcl > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="FAIL cagg_port: utilization"; $(REPORT_BAD)
 
-# A ceiling of 10% must fail every region that holds logic.
+# A ceiling of 10% must fail every region that holds logic, and a router
+# report with a line it cannot read must stop the count.
 report-regions-bad:
 	@mkdir -p $(REPORTS)
 	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) REPORT_SETTINGS=tests/cases/regions_ceiling_10.py \
 	  $(REPORT_PYTHON) scripts/report_regions.py > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="MISS region utilization: queue channel 1"; $(REPORT_BAD)
+	@LEVEL=cagg CHECK_ODB=$(TOP_REGIONS_ODB) DRC_REPORT=tests/cases/regions_drc_unread.rpt \
+	  $(REPORT_PYTHON) scripts/report_regions.py > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; expected="line 6 is not read"; $(REPORT_BAD)
 
 # The synthesized netlists serve, since the check stops before parasitics.
 flat-timing-bad:
@@ -458,6 +495,48 @@ flat-timing-bad:
 	  REPORT_SETTINGS=tests/cases/flat_timing_nine_ports.tcl \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORTS)/$@.log 2>&1; \
 	status=$$?; expected="has no partition u_port8"; $(REPORT_BAD)
+
+# Hand-off sets
+# Each level's set is built from its final database (after its ECO where one
+# stands) into HANDOFF/LEVEL: copies of the database, GDS, netlist, SPEF and
+# SDCs, a LEF abstract and one Liberty view a corner, with the pin check and
+# the Liberty check of each corner. The top's views read the partition's
+# hand-off views, so the partition goes first. Every level runs before the
+# target fails.
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS ?= cagg_port cagg
+
+.PHONY: handoff handoff-bad
+
+handoff:
+	@failed=""; for level in $(HANDOFF_LEVELS); do \
+	  FLOW_HOME=$(FLOW_HOME) DONT_USE="$(DONT_USE)" HANDOFF=$(HANDOFF) \
+	    scripts/handoff_build.sh $$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed"; exit 1; fi; \
+	echo "handoff: every level passed"
+
+# The pin check must fail on the partition's LEF with q_valid renamed, and
+# the Liberty check on its slow view with the setup of q_ready 100 ps later,
+# each against the partition's own hand-off set.
+HANDOFF_BAD = $(HANDOFF)/bad
+HANDOFF_EXPECT = status=$$?; cat $$log; \
+	if [ $$status -eq 0 ]; then echo "$@: the check passed on a bad input"; exit 1; fi; \
+	grep -q "$$expected" $$log || { echo "$@: failed, but not with '$$expected'"; exit 1; }
+
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	@sed -e 's/^\(  PIN\|  END\) q_valid$$/\1 q_valid_renamed/' $(HANDOFF)/cagg_port/cagg_port.lef > $(HANDOFF_BAD)/cagg_port.lef
+	@log=$(HANDOFF_BAD)/pins.log; \
+	python3 scripts/handoff_check_pins.py $(HANDOFF_BAD)/cagg_port.lef $(HANDOFF)/cagg_port/cagg_port.v cagg_port > $$log 2>&1; \
+	expected="FAIL pins: LEF pin q_valid_renamed has no port in the netlist"; $(HANDOFF_EXPECT)
+	@python3 tests/cases/handoff_shift_arc.py $(HANDOFF)/cagg_port/cagg_port_slow.lib q_ready core_clk setup_rising \
+	  rise_constraint 100 > $(HANDOFF_BAD)/cagg_port_slow.lib
+	@log=$(HANDOFF_BAD)/liberty.log; \
+	python3 scripts/handoff_check_liberty.py $(HANDOFF_BAD)/cagg_port_slow.lib $(HANDOFF)/cagg_port/checks/timing_slow.log \
+	  > $$log 2>&1; \
+	expected="FAIL timing: cagg_port slow q_ready setup rise"; $(HANDOFF_EXPECT)
+	@echo "handoff-bad: the pin and Liberty checks failed on their bad inputs, as they must"
 
 # Sign-off of both levels
 # Rebuilds each level to GDS where its inputs changed, then runs the sign-off

@@ -20,6 +20,11 @@
 # clock-tree cells included, fill and decaps left out) over the row area of
 # the region.
 #
+# With DRC_REPORT naming a detailed router's report (5_route_drc.rpt or an
+# iteration's), its markers are counted by region, by layer and rule, and by
+# what they touch: the supply grid, a macro or partition, a cell, or signal
+# wires alone.
+#
 # Units: only registers keep their unit's name after flat synthesis. Every
 # other cell goes to the unit whose named cells reach it first over signal
 # nets of at most 64 pins (breadth first from all units at once, clock and
@@ -297,6 +302,77 @@ for util, (i, j) in sorted(dense, reverse=True)[: settings["hot_bins"]]:
     cx = x0 + (i + 0.5) * bin_um
     cy = y0 + (j + 0.5) * bin_um
     print(f"  {util:5.1f}% at x {cx:7.2f} y {cy:7.2f} ({region_of(cx, cy)})")
+
+# Router markers by region
+drc_path = os.environ.get("DRC_REPORT", "")
+if drc_path:
+    if not os.path.isfile(drc_path):
+        fail(f"no DRC report at '{drc_path}'")
+    block_masters = {inst.getName(): inst.getMaster().getName()
+                     for inst in block.getInsts() if inst.getMaster().isBlock()}
+    markers = []
+    rule = sources = None
+    for number, line in enumerate(open(drc_path), 1):
+        line = line.strip()
+        if not line:
+            continue
+        if line.startswith("violation type:"):
+            rule = line.split(":", 1)[1].strip()
+            sources = ""
+        elif line.startswith("srcs:"):
+            sources = line.split(":", 1)[1].strip()
+        elif line.startswith("bbox"):
+            m = re.match(r"bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)", line)
+            if not m or rule is None:
+                fail(f"{drc_path} line {number} is not read: {line}")
+            bx0, by0, bx1, by1 = (float(m.group(k)) for k in range(1, 5))
+            markers.append((rule, sources, (bx0 + bx1) / 2, (by0 + by1) / 2, m.group(5)))
+            rule = None
+        else:
+            fail(f"{drc_path} line {number} is not read: {line}")
+
+    def touches(sources):
+        kinds = []
+        for item in sources.split():
+            kind, _, name = item.partition(":")
+            name = name.replace("\\", "")
+            if kind == "net" and name in ("VDD", "VSS"):
+                kinds.append("grid")
+            elif kind == "inst" and name in block_masters:
+                kinds.append("partition" if block_masters[name] == "cagg_port" else "SRAM")
+            elif kind == "inst":
+                kinds.append("cell")
+        for kind in ("grid", "SRAM", "partition", "cell"):
+            if kind in kinds:
+                return kind
+        return "wires"
+
+    by_region = defaultdict(int)
+    by_region_rule = defaultdict(lambda: defaultdict(int))
+    by_rule = defaultdict(int)
+    by_touch = defaultdict(int)
+    for rule, sources, mx, my, layer in markers:
+        where = region_of(mx, my)
+        by_region[where] += 1
+        by_region_rule[where][f"{layer} {rule}"] += 1
+        by_rule[f"{layer} {rule}"] += 1
+        by_touch[touches(sources)] += 1
+
+    print()
+    print(f"Router markers: {len(markers)} in {drc_path}")
+    print(f"{'region':<22} {'markers':>8} {'per 1,000 cells':>16}  most common")
+    for name in [n for n, box in regions] + ["elsewhere"]:
+        if not by_region[name]:
+            continue
+        rate = 1000.0 * by_region[name] / region_count[name] if region_count[name] else float("inf")
+        common = ", ".join(f"{key} {count}" for key, count in
+                           sorted(by_region_rule[name].items(), key=lambda kv: -kv[1])[:3])
+        print(f"{name:<22} {by_region[name]:>8} {rate:>16.0f}  {common}")
+    print("By layer and rule:")
+    for key, count in sorted(by_rule.items(), key=lambda kv: -kv[1])[:15]:
+        print(f"  {key:<40} {count:>7}")
+    print("By what they touch: " + ", ".join(f"{kind} {count}" for kind, count in
+                                            sorted(by_touch.items(), key=lambda kv: -kv[1])))
 
 print()
 if misses:
