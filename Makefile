@@ -99,7 +99,10 @@ check-port: place-port
 
 # Abstract of the partition for the top: LEF and one Liberty view a corner,
 # each written in a session of its own. VIEW_SOURCE names the stage database:
-# by default the routed one after its ECO, a 3_ stage from the base run.
+# by default the routed one after its ECO, a 3_ stage from the base run. A
+# routed view reads the stage's SPEF, since the extraction in the view's own
+# session leaves the timer without wire parasitics (35 to 85 ps short on the
+# partition's clock-to-output at SS).
 VIEW_SOURCE ?= 6_final
 VIEW_PLACED = $(filter 3_%,$(VIEW_SOURCE))
 views-port:
@@ -108,6 +111,7 @@ views-port:
 	for corner in slow typical fast; do \
 	  $(if $(VIEW_PLACED),$(PORT_FLOW),$(PORT_ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SOURCE=$(VIEW_SOURCE) \
+	    $(if $(VIEW_PLACED),,VIEW_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/$(VIEW_SOURCE).spef) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -520,7 +524,7 @@ handoff:
 # the Liberty check on its slow view with the setup of q_ready 100 ps later,
 # each against the partition's own hand-off set.
 HANDOFF_BAD = $(HANDOFF)/bad
-HANDOFF_EXPECT = status=$$?; cat $$log; \
+HANDOFF_EXPECT = cat $$log; \
 	if [ $$status -eq 0 ]; then echo "$@: the check passed on a bad input"; exit 1; fi; \
 	grep -q "$$expected" $$log || { echo "$@: failed, but not with '$$expected'"; exit 1; }
 
@@ -529,13 +533,13 @@ handoff-bad:
 	@sed -e 's/^\(  PIN\|  END\) q_valid$$/\1 q_valid_renamed/' $(HANDOFF)/cagg_port/cagg_port.lef > $(HANDOFF_BAD)/cagg_port.lef
 	@log=$(HANDOFF_BAD)/pins.log; \
 	python3 scripts/handoff_check_pins.py $(HANDOFF_BAD)/cagg_port.lef $(HANDOFF)/cagg_port/cagg_port.v cagg_port > $$log 2>&1; \
-	expected="FAIL pins: LEF pin q_valid_renamed has no port in the netlist"; $(HANDOFF_EXPECT)
+	status=$$?; expected="FAIL pins: LEF pin q_valid_renamed has no port in the netlist"; $(HANDOFF_EXPECT)
 	@python3 tests/cases/handoff_shift_arc.py $(HANDOFF)/cagg_port/cagg_port_slow.lib q_ready core_clk setup_rising \
 	  rise_constraint 100 > $(HANDOFF_BAD)/cagg_port_slow.lib
 	@log=$(HANDOFF_BAD)/liberty.log; \
 	python3 scripts/handoff_check_liberty.py $(HANDOFF_BAD)/cagg_port_slow.lib $(HANDOFF)/cagg_port/checks/timing_slow.log \
 	  > $$log 2>&1; \
-	expected="FAIL timing: cagg_port slow q_ready setup rise"; $(HANDOFF_EXPECT)
+	status=$$?; expected="FAIL timing: cagg_port slow q_ready setup rise"; $(HANDOFF_EXPECT)
 	@echo "handoff-bad: the pin and Liberty checks failed on their bad inputs, as they must"
 
 # Sign-off of both levels

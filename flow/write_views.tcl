@@ -1,6 +1,7 @@
-# Abstract views of the partition for the top: LEF, and Liberty at one corner
+# Abstract views of a level: LEF, and Liberty at one corner
 # Run once a corner through the flow's 'run' target (VIEW_CORNER, VIEW_SOURCE,
-# VIEW_DIR). With several corners loaded, the fast view would get the slow
+# VIEW_DIR, and VIEW_SPEF to read a routed stage's SPEF instead of extracting
+# it here). With several corners loaded, the fast view would get the slow
 # clock-to-output and hide hold at the top. The SDC is read without driving
 # cells, which write_timing_model would otherwise count into every arc.
 
@@ -16,10 +17,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$view_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics by stage: placement estimates before routing, extraction after
+# Parasitics by stage: placement estimates before routing, extraction after.
+# extract_parasitics does not annotate the timer here (it left 24,534 of the
+# partition's drivers without parasitics), so a routed view written without
+# VIEW_SPEF is timed on pin capacitance alone.
 set built [regexp {^[456]_} $view_source]
 set routed [regexp {^[56]_} $view_source]
-if {$routed} {
+if {$routed && [info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
@@ -36,7 +42,7 @@ if {!$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name cagg_port_$view_corner -cell_name $::env(DESIGN_NAME) \
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
