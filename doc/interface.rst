@@ -415,23 +415,69 @@ Port counters are cleared by the port's own reset only.
 Where requests meet
 -------------------
 
-========================================================= ======================================================
-case                                                      outcome
-========================================================= ======================================================
-two ports hold frames with equal timestamps               the lower port is released first
-a frame arrives older than the last released one          released next by key order, with the late flag
-two frames back to back with the same table index         checked as if one after the other; the second sees
-                                                          the first's write
-a frame and the table clearing read the same index        the frame's result and write win; the clear is skipped
-a register write changes a rule while a frame is matched  that frame sees the old or the new rule; the order is
-                                                          free
-a read of a counter in the cycle that it counts           returns the value before or after the count; the order
-                                                          is free
-``RING_READ`` written while a block is being started      the block waits or goes, by the old or the new value;
-                                                          the order is free, and the ring never overflows
-``IDLE_TIMEOUT`` written while a port is idle             the new value applies within three core cycles, before
-                                                          the access ends with ``reg_ack``
-========================================================= ======================================================
+Two requests meet when they reach one register, table entry or resource in the
+same cycle, or so close together that a clock crossing decides their order. The
+outcomes are given below. Where the order is free, software must accept either
+outcome.
+
+==================================================================== ======================================================
+case                                                                 outcome
+==================================================================== ======================================================
+``CTRL.ENABLE``, ``CTRL.FILTER`` or ``SNAP`` written during a frame  the frame is handled with the values that the port had
+                                                                     at its first beat, and the write applies from the next
+                                                                     frame
+a register write changes a rule while a frame is matched             that frame sees the old or the new rule; the order is
+                                                                     free
+a frame's first beat within 8 cycles after ``rxN_rst_n`` rises       the frame is either ignored and counted nowhere, or
+                                                                     received and counted like any other frame
+``rxN_rst_n`` falls as a frame ends                                  the frame is written whole or dropped whole, and the
+                                                                     order is free. A frame whose record was already
+                                                                     committed is written.
+``rxN_clk`` stops shortly after a frame ends                         a frame that ended 16 or more ``rxN_clk`` cycles
+                                                                     before the stop is written while the clock stays
+                                                                     stopped, unless it was waiting for FIFO room. One that
+                                                                     ended later may wait for the clock to return and then
+                                                                     carry the late flag.
+a receive reset in the cycle that a port counter counts              the counter reads 0 after the reset, so the count is
+                                                                     lost
+two ports hold frames with equal timestamps                          the lower port is released first
+a frame arrives older than the last released one                     released next by key order, with the late flag
+a heartbeat in the cycle that ``IDLE_TIMEOUT`` runs out              the port stays alive and its watermark is not advanced
+a marker and an idle advance of one port in the same cycle           the marker sets the watermark, and the advance is
+                                                                     applied afterwards only if the guard time is still
+                                                                     above it
+``IDLE_TIMEOUT`` written while a port is idle                        the new value applies within three core cycles, before
+                                                                     the access ends with ``reg_ack``
+two frames back to back with the same table index                    checked as if one after the other; the second sees the
+                                                                     first's write
+a frame and the table clearing read the same index                   the frame's result and write win; the clear is skipped
+``DUP_WINDOW`` raised while the table is being cleared               an entry cleared under the old window stays cleared,
+                                                                     and the entries not yet visited are judged by the new
+                                                                     one. With no frames to check, the clearing visits
+                                                                     every entry within 6,144 core cycles (5.2 us).
+``DUP_WINDOW`` or ``CTRL.DUP_DROP`` written while frames are checked a frame checked around the write is judged by the old
+                                                                     or the new value, and the order is free
+a frame checked while the table is swept after a core reset          it is not a duplicate and leaves no entry
+AXI back-pressure when a frame is due for release                    the frame waits in its queue and keeps its place in
+                                                                     the order. Its duplicate check compares its own
+                                                                     timestamp, so the wait does not age it.
+a frame released as ``FLUSH_TIMEOUT`` runs out                       the two are never packed in one cycle. Either the
+                                                                     record is packed first and the timeout starts again,
+                                                                     or the pad record closes the block and the record
+                                                                     starts the next one. The order is free.
+``FLUSH_TIMEOUT`` written while a part block waits                   the new value applies to the time that the block has
+                                                                     already waited
+``RING_READ`` written while a block is being started                 the block waits or goes, by the old or the new value;
+                                                                     the order is free, and the ring never overflows
+``CTRL.RUN`` cleared while a block is written                        a burst whose address has been sent completes with all
+                                                                     64 beats. No further address or data is sent until
+                                                                     ``RUN`` is 1 again.
+a read of a counter, ``STATUS`` or ``RING_WRITE`` as it changes      returns the value before or after the change, and the
+                                                                     order is free
+a write of 1 to ``STATUS.TIME_STOPPED_SEEN`` while time is stopped   the bit stays set
+an access to a stale target as its late acknowledge arrives          ends with ``reg_err`` at once or is carried out, and
+                                                                     the order is free
+==================================================================== ======================================================
 
 Throughput
 ----------

@@ -77,8 +77,9 @@ specification allows:
   loss-free limit). Every frame lost there must show up in its port's ``DROPPED``.
 - A frame that ends within 32 receive cycles before a receive or core reset may or
   may not have been committed, and a frame whose first beat comes within 8 cycles
-  after a receive reset may be ignored. The specification gives no commit latency, and
-  32 cycles is the bench's bound.
+  after a receive reset may be ignored. The specification gives no commit latency
+  before a reset, and 32 cycles is the bench's bound. Before a clock stop it gives
+  16 cycles, which the clocks run checks directly.
 - Every frame not yet in host memory when ``core_rst_n`` falls must never appear
   afterwards. Frames that end within 300 ns after the release may be lost.
 - A frame that starts within 8 cycles after its receive clock restarts from a stop
@@ -130,68 +131,86 @@ its watchdog of simulated time expires.
    ========================== ======================================================== ===== ======
    plusargs                   checks                                                   us    s
    ========================== ======================================================== ===== ======
-   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    2.1
-                              at its nominal period; ``line_rate_drops``; a 3 us
-                              AXI hold, then ``release_cycles_per_kiloframe``; a
-                              backlog on port 0 alone
-   ``+test=capture +seed=1``  random lengths 1 to 6,000 bytes, gaps, stalls, error     37    2.0
+   ``+test=workload``         eight ports of 64-byte frames at line rate, every clock  31    2.3
+                              at its nominal period; ``line_rate_drops``; a 3 us AXI
+                              hold, then ``release_cycles_per_kiloframe``; a backlog
+                              on port 0 alone
+   ``+test=capture +seed=1``  random lengths 1 to 6,000 bytes, gaps, stalls, error     37    1.4
                               frames, rules with offsets and masks, ``FILTER``,
                               ``SNAP`` (with clamps), frames starting in the same
-                              cycle on two ports, a disabled port, random AXI
-                              stalls, every counter; a carry of the count into
-                              bit 56 in mid-traffic
-   ``+test=capture +seed=2``  the same with other random choices                       37    2.1
-   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  33    2.0
+                              cycle on two ports, a disabled port, random AXI stalls,
+                              every counter; a carry of the count into bit 56 in
+                              mid-traffic
+   ``+test=capture +seed=2``  the same with other random choices                       37    1.6
+   ``+test=long_frames``      1,518, 1,920 and 2,000 bytes at line rate on all ports;  36    1.8
                               8,600 and 9,000 bytes on port 0 against 64-byte line
                               rate; back-to-back 1,518 with the 586-cycle idle
-                              timeout; 1,009-byte records across block ends
-   ``+test=duplicates``       different and copied 64-byte frames, copies on one       33    1.4
-                              table index back to back, copies spread over idle
-                              time, a copy held 5 us behind back-pressure,
-                              ``DUP_DROP``, ``DUP_WINDOW`` 0
-   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   36    1.8
-                              reset alone at 50 ns in traffic, the reset swept over
-                              30 cycles around a frame's end and commit with frames
-                              0 to 12 cycles after the release, committed frames
+                              timeout; 1,009-byte records across block ends;
+                              ``CTRL.FILTER`` and ``SNAP`` written in the middle of a
+                              1,518-byte frame on port 0 (the frame keeps the values
+                              of its first beat)
+   ``+test=duplicates``       different and copied 64-byte frames, copies on one table 46    2.1
+                              index back to back, copies spread over idle time, an
+                              entry cleared under a window of 1 and its copy 10 us
+                              later with the window raised to 100 (not a duplicate), a
+                              copy held 5 us behind back-pressure, ``DUP_DROP``,
+                              ``DUP_WINDOW`` 0
+   ``+test=reset_receive``    power-up with two receive clocks stopped, each receive   41    1.8
+                              reset alone at 50 ns in traffic, the reset swept over 30
+                              cycles around a frame's end and commit with frames 0 to
+                              12 cycles after the release, a one-beat error frame on
+                              port 0 at each of 0 to 10 cycles after a reset
+                              (``FRAMES`` must equal ``ERRORS``), committed frames
                               kept, frames inside a reset, an access in the first
                               cycle after the reset, random resets
-   ``+test=reset_core``       core reset alone at 50 ns in traffic (top registers      46    2.1
-                              reset, port registers and counters kept, ring from
-                              block 0), swept over 28 cycles around a frame's end,
-                              with port 5's clock stopped, accesses during and in the
-                              first cycle after it; port 3's clock stopped over a core
-                              reset and then stepped one edge at a time
-                              (``PORT_IN_RESET`` read at each edge must clear within 8
-                              cycles, and a frame whose first beat comes at the next
-                              edge must be captured); cfg reset in each of 16 cycles
-                              of an access, held and abandoned; all resets together at
-                              80 ns; four random reset mixes
-   ``+test=registers``        reset values, read and write, clamps, W1C, read-only     49    2.9
-                              and unlisted addresses, ``RULE_VALUE`` of every rule of
-                              every port read back after later accesses to other
-                              registers of that port, ``reg_addr[1:0]``, back-to-back
-                              and held requests, reads of each port's own
+   ``+test=reset_core``       core reset alone at 50 ns in traffic (top registers      50    3.0
+                              reset, port registers and counters kept, ring from block
+                              0), swept over 28 cycles around a frame's end, with port
+                              5's clock stopped, accesses during and in the first
+                              cycle after it; port 3's clock stopped over a core reset
+                              and then stepped one edge at a time (``PORT_IN_RESET``
+                              read at each edge must clear within 8 cycles, and a
+                              frame whose first beat comes at the next edge must be
+                              captured); cfg reset in each of 16 cycles of an access,
+                              held and abandoned; a frame and two copies around the
+                              table sweep after a core reset (none flagged); all
+                              resets together at 80 ns; four random reset mixes
+   ``+test=registers``        reset values, read and write, clamps, W1C (also while    49    2.5
+                              time is stopped, when the sticky bit stays set),
+                              read-only and unlisted addresses, ``RULE_VALUE`` of
+                              every rule of every port read back after later accesses
+                              to other registers of that port, ``reg_addr[1:0]``,
+                              back-to-back and held requests, reads of each port's own
                               ``RULE_VALUE`` after different numbers of accesses to
                               the other ports (some while the port's clock pauses for
-                              200 ns), a port in reset, timeout, stale
-                              and late acknowledge, no replay after a receive reset,
-                              top registers in and after a core reset
-   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port       20    1.5
-                              order before a carry into bit 28 and ended after it,
-                              port 0 idle; detuned receive clocks, a receive clock
-                              stopped in mid-frame (``PORT_ALIVE``, others keep
-                              flowing), the time base stopped (``TIME_STOPPED``)
-   ``+test=framing``          a frame without an end, sop inside a frame, 63 and 64    43    3.0
-                              idle cycles inside a frame, stray beats, every last-beat
-                              byte count, frames of 16,383, 16,384 and 20,000 bytes,
-                              then 16,384 or 20,000 bytes on each of the other ports,
-                              each followed by a 100-byte frame that must be captured
-   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 36    1.8
+                              200 ns), a port in reset, timeout, stale and late
+                              acknowledge, no replay after a receive reset, top
+                              registers in and after a core reset
+   ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port order 41    2.0
+                              before a carry into bit 28 and ended after it, port 0
+                              idle; detuned receive clocks, a receive clock stopped in
+                              mid-frame (``PORT_ALIVE``, others keep flowing), the
+                              clocks of the odd and then of the even ports stopped
+                              while the others send (their frames must be written
+                              before the clocks return), port 0's clock stopped 16
+                              cycles after a frame's end in each of the 16 phases of
+                              its idle marker timer (the frame must be written
+                              meanwhile), the time base stopped (``TIME_STOPPED``)
+   ``+test=framing``          a frame without an end, sop inside a frame on every port 43    2.4
+                              (the words of the cut frames look like record
+                              descriptors), 63 and 64 idle cycles inside a frame,
+                              stray beats, every last-beat byte count, frames of
+                              16,383, 16,384 and 20,000 bytes, then 16,384 or 20,000
+                              bytes on each of the other ports, each followed by a
+                              100-byte frame that must be captured
+   ``+test=ring``             a ring of 4 blocks with random AXI stalls, ``RING_READ`` 41    1.8
                               held, error responses, ``FLUSH_TIMEOUT`` (not before,
-                              and after), ``RUN`` cleared, ``RING_BLOCKS`` of 1 and 2
+                              and after, and lowered while a part block waits),
+                              ``RUN`` cleared, ``RING_BLOCKS`` of 1 and 2
    ========================== ======================================================== ===== ======
 
-The eleven runs took 23 s together on a machine shared with other jobs.
+The eleven runs took 23 s together in the sign-off's bench check of this bench on
+the RTL of fd64bf2 (two at a time, on a machine shared with a routing run).
 
 Throughput figures
 ------------------
@@ -250,6 +269,187 @@ R10  a copy held 5 us behind AXI back-pressure with a 2.048 us   duplicates
 
 R11 to R14 concern hold timing, insertion delay and scan timing, which no
 simulation of the RTL can show.
+
+Where requests meet
+-------------------
+
+The interface specification gives the outcome wherever two requests meet
+(section Where requests meet). The runs below show each outcome, or the case is
+not shown for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - shown by
+   * - ``CTRL.ENABLE``, ``CTRL.FILTER`` or ``SNAP`` written during a frame
+     - long_frames, for ``FILTER`` (set and cleared) and ``SNAP`` (raised and
+       lowered) on port 0. ``ENABLE`` is changed only between frames.
+   * - a register write changes a rule while a frame is matched
+     - not shown. The bench changes rules only while a port is quiet.
+   * - a frame's first beat within 8 cycles after ``rxN_rst_n`` rises
+     - reset_receive, one-beat error frames on port 0 at 0 to 10 cycles and the
+       sweep on port 1 at 0 to 12 cycles
+   * - ``rxN_rst_n`` falls as a frame ends
+     - reset_receive, the sweep over 30 cycles. The model accepts either outcome
+       for a frame that ends within 32 cycles of the reset.
+   * - ``rxN_clk`` stops shortly after a frame ends
+     - clocks, port 0 stopped 16 cycles after a frame's end in each of 16 phases
+   * - a receive reset in the cycle that a port counter counts
+     - not at the cycle. reset_receive reads every counter after its resets.
+   * - two ports hold frames with equal timestamps
+     - capture (frames that start in the same cycle on two ports), duplicates
+       (every port on one clock phase)
+   * - a frame arrives older than the last released one
+     - clocks, reset_receive and reset_core, where the model accepts the late flag
+   * - a heartbeat in the cycle that ``IDLE_TIMEOUT`` runs out
+     - not shown. The cycle cannot be seen at the ports.
+   * - a marker and an idle advance of one port in the same cycle
+     - not at the cycle. clocks and the reset runs check the order of every
+       record around idle advances.
+   * - ``IDLE_TIMEOUT`` written while a port is idle
+     - long_frames (586 cycles with back-to-back 1,518-byte frames), clocks (586
+       cycles with half of the clocks stopped)
+   * - two frames back to back with the same table index
+     - duplicates
+   * - a frame and the table clearing read the same index
+     - duplicates, copies spread over idle time with a 1.024 us window
+   * - ``DUP_WINDOW`` raised while the table is being cleared
+     - duplicates, a copy 10 us after its original with the window raised from 1
+       to 100
+   * - ``DUP_WINDOW`` or ``CTRL.DUP_DROP`` written while frames are checked
+     - not shown. The bench changes both between phases.
+   * - a frame checked while the table is swept after a core reset
+     - reset_core, a frame and a copy during the sweep and another copy after it,
+       none of them flagged
+   * - AXI back-pressure when a frame is due for release
+     - duplicates (a copy held 5 us behind back-pressure), workload (the backlog)
+   * - a frame released as ``FLUSH_TIMEOUT`` runs out
+     - not at the cycle. Every run checks that each pad record ends at a block
+       boundary.
+   * - ``FLUSH_TIMEOUT`` written while a part block waits
+     - ring, the timeout lowered from 60,000 to 2,000 cycles after 2.5 us
+   * - ``RING_READ`` written while a block is being started
+     - ring (``RING_READ`` held, four blocks), and every run through software's
+       writes every 100 ns
+   * - ``CTRL.RUN`` cleared while a block is written
+     - ring, ``RUN`` cleared in mid-traffic
+   * - a read of a counter, ``STATUS`` or ``RING_WRITE`` as it changes
+     - not at the cycle. Counters are read as ranges once traffic has settled.
+   * - a write of 1 to ``STATUS.TIME_STOPPED_SEEN`` while time is stopped
+     - registers
+   * - an access to a stale target as its late acknowledge arrives
+     - not at the cycle. registers shows the stale ``reg_err`` and the late
+       acknowledge apart.
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic at each level, from a fixed seed, and a mutant is caught when a
+run fails or hangs. At the partition level the same runs judge the mutants
+through the top, and the cases written for partition mutants use port 0.
+
+Each survivor that a legal stimulus can tell apart at the ports was answered by
+a case. The merge's idle advance of a stopped port needs the clocks of half the
+ports stopped while the other half sends (clocks). The table clearing needs an
+entry removed under a short window before the window is raised (duplicates). The
+partition needed a one-beat error frame just after a receive reset
+(reset_receive), ``CTRL.FILTER`` written during a frame (long_frames), a clock
+stop 16 cycles after a frame's end in each phase of the idle marker timer
+(clocks), and a start of frame inside a frame whose cut words look like record
+descriptors (framing). The top draws its mutants per instance, so that case is
+sent on every port. It also catches mutant 104 in port 2's FIFO writer, which the
+framing run had caught only by chance before.
+
+.. table:: Mutants caught (sign-off mutants check)
+
+   ========= ============== ==================== ====================
+   level     draw           before these cases   with them
+   ========= ============== ==================== ====================
+   top       all            26 of 30             26 of 30
+   top       control        16 of 20             18 of 20
+   partition all            27 of 30             30 of 30
+   partition control        18 of 20             19 of 20
+   ========= ============== ==================== ====================
+
+The figures come from ``signoff run signoff/cagg.toml --only
+lock,design,bench,mutants`` and the same for ``signoff/cagg_port.toml``, on the
+RTL of commit fd64bf2, with the bench before and after these cases.
+
+The survivors that remain cannot be caught by a test at the ports, for these
+reasons.
+
+.. list-table:: Survivors that no test can catch
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - level
+     - mutant, as the sign-off names it
+     - why no test catches it
+   * - top
+     - survivor 8: rtl/port_input.sv:126: the value after
+       'if (length_sum >= 15'(LENGTH_LIMIT)) begin' stuck at 1 in
+       'if (length_sum >= 15'(LENGTH_LIMIT)) begin', in the logic of
+       u_port7.u_input.take
+     - Equivalent. The extra beat is the one that aborts the frame at 16,384
+       bytes. The capture turns the abort into a drop in the same cycle, and the
+       signature and the rules only use beats of the first 64 bytes, while this
+       beat's index is 2,046.
+   * - top
+     - survivor 14: rtl/cagg_regs.sv:117: 'state_q == STATE_WAIT &&
+       target_q == 4'(target)' stuck at 1 in 'state_q == STATE_WAIT &&
+       target_q == 4'(target) && timer_q == 8'd255', in the logic of
+       u_regs.stale_q
+     - With the access timer left at 255 by an earlier timeout, any target that
+       owes an acknowledge is marked stale, not only the one that timed out.
+       Every other target that owes one is already stale, except for a cycle or
+       two after its reset ends while its acknowledge toggle settles. An access
+       there may end with ``reg_err`` (interface specification, section Register
+       port), and that is all the mutant changes.
+   * - top
+     - survivor 20: rtl/cagg_port.sv:152: u_port3.port_alive inverted
+     - The merge detects heartbeats as changes of ``port_alive``, so an inverted
+       level only adds one heartbeat in the first cycle after a core reset, when
+       the quiet count is 0 already. With port 3's clock stopped, its idle
+       timeout and ``PORT_ALIVE`` bit fall one core cycle later, which the
+       register crossing cannot resolve.
+   * - top
+     - survivor 23: rtl/cagg_ram2048x39.sv:11: u_axi.g_wdata[0].u_gate.clk
+       inverted at pin clk of u_dedup.u_table.u_macro
+     - The duplicate table SRAM then captures on the falling edge. Its inputs
+       come from flip-flops and its read data are taken a whole cycle later, so a
+       zero-delay simulation gives the same table. Only static timing sees the
+       half-cycle paths.
+   * - top
+     - survivor 92: rtl/cagg_merge.sv:53: 'less[2*k+1] | (equal[2*k+1] &
+       less[2*k])' stuck at 1, in the logic of
+       u_merge.g_port[6].behind_upper_less_q
+     - The compare can only read "behind" too often, which sets the watermark of
+       an idle port or a port in reset to the guard time while the watermark is
+       still above it, by about the 16-tick guard at most. A watermark that is
+       too low delays the other ports' releases by up to 64 ns and changes no
+       record, order or flag. The specification gives no release latency.
+   * - top
+     - survivor 102: rtl/port_regs.sv:106: u_port5.u_regs.access inverted as the
+       condition of 'end else if (access) begin', in the logic of
+       u_port5.u_regs.cfg_rdata
+     - Port 5 then loads its read data in every cycle outside an access rather
+       than in the access, so a read returns the register as it was a few
+       ``rx5_clk`` cycles later, still before ``reg_ack``. Only a counter that
+       counts in that time differs, and the specification does not fix the moment
+       within an access at which a read takes its value (interface specification,
+       section Where requests meet).
+   * - partition
+     - survivor 93: rtl/port_fifo_write.sv:143: u_fifo_write.marker_room stuck
+       at 0
+     - No start marker is written, so the port's watermark stays at its last idle
+       marker, at most 16 ``rx_clk`` cycles older than the frame, until the
+       record arrives, and each record takes one FIFO word less. Watermarks only
+       hold releases back, so the other ports' frames wait a little longer, with
+       no change of record, order, flag or count in the runs. The specification
+       gives neither a release latency nor the FIFO size.
 
 Not covered
 -----------

@@ -27,6 +27,10 @@ package cagg_tb_tests;
     bit first_error;
     longint unsigned carry_count;
     int last_rule[PORTS];
+    cagg_frame watched;
+    bit watching;
+    bit watched_seen;
+    bit watched_duplicate;
 
     function new();
       core_release_ns = 0;
@@ -41,6 +45,10 @@ package cagg_tb_tests;
       first_data = 0;
       first_error = 0;
       carry_count = 0;
+      watched = null;
+      watching = 0;
+      watched_seen = 0;
+      watched_duplicate = 0;
     endfunction
 
     // register accesses go through the requester's queue
@@ -109,6 +117,11 @@ package cagg_tb_tests;
         measure_cycle.push_back(record.header_cycle);
         measure_time.push_back(record.timestamp);
         measure_position.push_back(record.position);
+      end
+      if (watching && record.kind == RECORD_FRAME && record.port == watched.port && !watched_seen &&
+          scoreboard.same_content(watched, record)) begin
+        watched_seen = 1;
+        watched_duplicate = record.duplicate;
       end
       scoreboard.check_record(record);
     endfunction
@@ -484,7 +497,7 @@ package cagg_tb_tests;
             rx_phase[p] = 0.53;
         end
         "clocks": begin
-          budget_ns = 40000.0;
+          budget_ns = 60000.0;
           for (int p = 0; p < PORTS; p++)
             rx_half[p] = 1.277 + 0.001 * p;
         end
@@ -780,7 +793,43 @@ package cagg_tb_tests;
       drain("1,009-byte frames");
       if (record_spans == spans_before)
         mismatch("no record of a 1,009-byte frame ran across a block end");
+
+      // FILTER and SNAP written while a frame of port 0 is received, with a rule that no frame matches
+      write_register(rule_address(0, 0, RULE_VALUE), 32'h0F1E_2D3C);
+      write_register(rule_address(0, 0, RULE_MASK), 32'hFFFF_FFFF);
+      write_register(port_address(0, OFFSET_RULE_ENABLE), 1);
+      write_during_frame(0, port_address(0, OFFSET_CTRL), 3);
+      write_during_frame(0, port_address(0, OFFSET_CTRL), 1);
+      write_register(port_address(0, OFFSET_SNAP), 64);
+      write_during_frame(0, port_address(0, OFFSET_SNAP), 1920);
+      write_during_frame(0, port_address(0, OFFSET_SNAP), 200);
+      write_register(port_address(0, OFFSET_SNAP), 1920);
+      write_register(port_address(0, OFFSET_RULE_ENABLE), 0);
+      drain("FILTER and SNAP written during a frame");
       check_counters();
+    endtask
+
+    // A register write that reaches the port in the middle of a 1,518-byte frame. The
+    // frame keeps the settings of its first beat, so the model learns of the write only
+    // once the frame has ended.
+    task automatic write_during_frame(int port, bit [15:0] address, bit [31:0] value);
+      cagg_tx tx = make_tx(port, 1518);
+      bit [31:0] rdata;
+      bit error;
+      int cycles;
+      send(tx);
+      while (tx.frame.start_ns == 0)
+        rx_edges(port, 1);
+      #40;
+      reg_access(1, address, value, rdata, error, cycles);
+      if (error)
+        mismatch($sformatf("write of %h to register %h during a frame ended with reg_err", value, address));
+      if (tx.frame.end_ns != 0)
+        mismatch($sformatf("write of %h to register %h ended after the frame it should meet", value, address));
+      while (tx.frame.end_ns == 0)
+        rx_edges(port, 1);
+      if (!error)
+        scoreboard.register_written(address, value);
     endtask
 
     function automatic void send_pool(ref cagg_tx pool[$], input int events, input int min_gap, input int max_gap);
@@ -834,6 +883,7 @@ package cagg_tb_tests;
         pool.push_back(make_tx(0, $urandom_range(128, 60)));
       send_pool(pool, 200, 20, 150);
       drain("copies while the table clears");
+      cleared_entry_kept_clear();
 
       // a copy held behind AXI back-pressure for longer than the window
       write_register(ADDR_DUP_WINDOW, 2);
@@ -869,6 +919,31 @@ package cagg_tb_tests;
       drain("duplicate check off");
       write_register(ADDR_DUP_WINDOW, 10);
       check_counters();
+    endtask
+
+    // An entry that the clearing removed under a 1.024 us window stays removed when the
+    // window grows. The ports stay idle for 10 us, so the entry is past the window for
+    // more than one pass of the clearing (6,144 core cycles) before the window changes.
+    task automatic cleared_entry_kept_clear();
+      cagg_tx original;
+      cagg_tx copy;
+      original = make_tx(0, 64);
+      send(original);
+      drain("frame before the window grows");
+      #10000;
+      write_register(ADDR_DUP_WINDOW, 100);
+      copy = copy_tx(5, original.frame);
+      watched = copy.frame;
+      watched_seen = 0;
+      watching = 1;
+      send(copy);
+      drain("copy after the window grew");
+      watching = 0;
+      if (!watched_seen)
+        mismatch($sformatf("%s, a copy sent after DUP_WINDOW grew, was not written", copy.frame.describe()));
+      else if (watched_duplicate)
+        mismatch($sformatf("%s is flagged as a duplicate of a frame 10 us older whose entry the clearing had removed under a window of 1",
+                           copy.frame.describe()));
     endtask
 
     // An access whose reg_req is high in the first cfg_clk cycle after a receive reset ends
@@ -939,6 +1014,26 @@ package cagg_tb_tests;
       expect_config(address);
       if (error)
         note($sformatf("%s: the write in the first cycle ended with reg_err", what));
+    endtask
+
+    // A one-beat frame with rxN_err whose beat comes 0 to 10 cycles after a receive reset
+    // ends is either ignored and counted nowhere, or received and counted in both FRAMES
+    // and ERRORS. The reset clears the counters, so each try reads 0 and 0 or 1 and 1.
+    task automatic first_beats_after_reset(int port);
+      bit [31:0] frames;
+      bit [31:0] errors;
+      for (int cycle = 0; cycle <= 10; cycle++) begin
+        rx_reset_pulse(port, 50.0);
+        rx_edges(port, cycle);
+        send(make_tx(port, 8, 1));
+        #100;
+        read_register(port_address(port, OFFSET_FRAMES), frames);
+        read_register(port_address(port, OFFSET_ERRORS), errors);
+        if (frames != errors || frames > 1)
+          mismatch($sformatf("port %0d counts FRAMES %0d and ERRORS %0d for one error frame %0d cycles after its reset",
+                             port, frames, errors, cycle));
+      end
+      drain("one-beat frames after a receive reset");
     endtask
 
     task automatic test_reset_receive();
@@ -1013,6 +1108,7 @@ package cagg_tb_tests;
         #100;
       end
       drain("receive reset sweep");
+      first_beats_after_reset(0);
 
       // committed frames survive a receive reset
       hold_axi(1);
@@ -1209,6 +1305,31 @@ package cagg_tb_tests;
       drain($sformatf("core reset with the clock of port %0d stepped", port));
     endtask
 
+    // Frames checked while the table is swept after a core reset are never duplicates and
+    // leave no entry, so a copy sent after the sweep (2,048 core cycles) is not one either.
+    // The sweep clears the entries in index order, so the frame takes an index that the
+    // sweep has passed before the frame is checked.
+    task automatic copies_during_sweep();
+      cagg_tx original = make_indexed(0, 64, $urandom_range(200));
+      int flagged = scoreboard.duplicate_records;
+      core_reset_pulse(50.0);
+      fork
+        start_ring(0, 32, 300);
+        begin
+          #400;
+          send(original);
+          #400;
+          send(copy_tx(1, original.frame));
+        end
+      join
+      #3000;
+      send(copy_tx(2, original.frame));
+      drain("copies while the table is swept after a core reset");
+      if (scoreboard.duplicate_records != flagged)
+        mismatch($sformatf("%0d of a frame and two copies sent around the table sweep after a core reset were flagged as duplicates",
+                           scoreboard.duplicate_records - flagged));
+    endtask
+
     task automatic test_reset_core();
       bit [31:0] frames_before;
       bit [31:0] frames_after;
@@ -1307,6 +1428,7 @@ package cagg_tb_tests;
       first_cycle_core_access(1, ADDR_DUP_WINDOW, 7, data, error);
       first_cycle_write_outcome(ADDR_DUP_WINDOW, 7, error, "DUP_WINDOW after a core reset");
       start_ring(0, 32, 300);
+      copies_during_sweep();
 
       // cfg reset in each cycle of a register access
       for (int cycle = 0; cycle < 16; cycle++)
@@ -1442,9 +1564,11 @@ package cagg_tb_tests;
       clamp_either(port_address(1, OFFSET_SNAP), 32'h0000_0864, 100, 1920);
       clamp_either(rule_address(1, 2, RULE_OFFSET), 32'h0000_0047, 7, 56);
 
-      // STATUS.TIME_STOPPED and its sticky copy
+      // STATUS.TIME_STOPPED and its sticky copy, which a clear cannot take while time is stopped
       ts_clock_run = 0;
       #400;
+      expect_register(ADDR_STATUS, 3, 3);
+      write_register(ADDR_STATUS, 2);
       expect_register(ADDR_STATUS, 3, 3);
       ts_clock_run = 1;
       #200;
@@ -1709,6 +1833,77 @@ package cagg_tb_tests;
       drain("frames across a carry into bit 28");
     endtask
 
+    // The receive clocks of one half of the ports stop while the other half sends, first
+    // the odd ports and then the even ones. No frame can leave until the merge has
+    // advanced every stopped port, so the frames of the running ports must be written
+    // while the clocks are still stopped.
+    task automatic stopped_halves();
+      bit [7:0] stopped;
+      cagg_window relaxed[PORTS];
+      cagg_tx sent[$];
+      cagg_tx tx;
+      write_register(ADDR_IDLE_TIMEOUT, 586);
+      for (int half = 0; half < 2; half++) begin
+        stopped = half == 0 ? 8'hAA : 8'h55;
+        note($sformatf("receive clocks of ports %b stop", stopped));
+        for (int p = 0; p < PORTS; p++)
+          if (stopped[p]) begin
+            relaxed[p] = scoreboard.open_window(WINDOW_RELAXED, p, $realtime - COMMIT_NS);
+            rx_clock_run[p] = 0;
+          end
+        #1000;
+        sent.delete();
+        for (int p = 0; p < PORTS; p++)
+          if (!stopped[p])
+            for (int i = 0; i < 3; i++) begin
+              tx = make_tx(p, $urandom_range(200, 60));
+              tx.idle_before = $urandom_range(20);
+              send(tx);
+              sent.push_back(tx);
+            end
+        wait_sent();
+        #1500;
+        take_blocks();
+        foreach (sent[i])
+          if (!sent[i].frame.seen)
+            mismatch($sformatf("%s was not written while the receive clocks of ports %b were stopped",
+                               sent[i].frame.describe(), stopped));
+        for (int p = 0; p < PORTS; p++)
+          if (stopped[p]) begin
+            rx_clock_run[p] = 1;
+            relaxed[p].until_ns = $realtime + 1500.0;
+          end
+        #300;
+      end
+      write_register(ADDR_IDLE_TIMEOUT, 1172);
+      drain("half of the receive clocks stopped");
+    endtask
+
+    // A frame that ended 16 receive cycles before its clock stops is written while the
+    // clock stays stopped. The port's idle markers run on a 16-cycle timer, so the frame's
+    // end is moved through all 16 phases of the receive cycle count, one try each.
+    task automatic stop_after_end(int port);
+      cagg_tx tx;
+      for (int phase = 0; phase < 16; phase++) begin
+        while (rx_cycle[port] % 16 != phase)
+          rx_edges(port, 1);
+        tx = make_tx(port, 128);
+        send(tx);
+        while (tx.frame.end_ns == 0)
+          rx_edges(port, 1);
+        rx_edges(port, 16);
+        rx_clock_run[port] = 0;
+        #600;
+        take_blocks();
+        if (!tx.frame.seen)
+          mismatch($sformatf("%s ended 16 receive cycles before its clock stopped, and was not written within 600 ns",
+                             tx.frame.describe()));
+        rx_clock_run[port] = 1;
+        #50;
+      end
+      drain($sformatf("receive clock of port %0d stopped after a frame", port));
+    endtask
+
     task automatic test_clocks();
       bit [31:0] status;
       cagg_window relaxed;
@@ -1741,6 +1936,8 @@ package cagg_tb_tests;
       #500;
       expect_register(ADDR_STATUS, 32'h00FF_0000, 32'hFFFF_0000);
       drain("receive clock of port 2 stopped");
+      stopped_halves();
+      stop_after_end(0);
 
       // the time base stops in mid-traffic
       for (int p = 0; p < PORTS; p++)
@@ -1780,6 +1977,14 @@ package cagg_tb_tests;
       return tx;
     endfunction
 
+    // Every 16-byte word of the frame reads as a record descriptor. The queue drops words
+    // of unknown type between records, so part of a cut frame that wrongly reached it
+    // would show only if its words look like descriptors.
+    function automatic void descriptor_like(cagg_frame frame);
+      for (int i = 15; i < frame.length(); i += 16)
+        frame.data[i] = 8'h03;
+    endfunction
+
     task automatic test_framing();
       cagg_tx tx;
       power_up();
@@ -1790,6 +1995,7 @@ package cagg_tb_tests;
         if (p != 3)
           line_rate(p, 60, 64, $urandom_range(10));
       tx = make_cut(3, 200, 5);
+      descriptor_like(tx.frame);
       tx.idle_before = 30;
       send(tx);
       tx = make_tx(3, 100);
@@ -1797,16 +2003,20 @@ package cagg_tb_tests;
       send(tx);
       drain("frame without an end on port 3");
 
-      // a start of frame inside a frame
-      tx = make_cut(3, 300, 10);
-      send(tx);
-      tx = make_tx(3, 150);
-      send(tx);
-      tx = make_cut(3, 300, 4);
-      send(tx);
-      tx = make_tx(3, 90);
-      tx.idle_before = 20;
-      send(tx);
+      // a start of frame inside a frame, on every port
+      for (int p = 0; p < PORTS; p++) begin
+        tx = make_cut(p, 300, 10);
+        descriptor_like(tx.frame);
+        send(tx);
+        tx = make_tx(p, 150);
+        send(tx);
+        tx = make_cut(p, 300, 4);
+        descriptor_like(tx.frame);
+        send(tx);
+        tx = make_tx(p, 90);
+        tx.idle_before = 20;
+        send(tx);
+      end
 
       // 63 idle cycles inside a frame are allowed, the 64th aborts it
       tx = make_tx(4, 200);
@@ -1814,6 +2024,7 @@ package cagg_tb_tests;
       tx.stall_cycles = 63;
       send(tx);
       tx = make_cut(4, 200, 6);
+      descriptor_like(tx.frame);
       tx.idle_before = 10;
       send(tx);
       tx = make_stray(4);
@@ -1926,6 +2137,20 @@ package cagg_tb_tests;
         mismatch("a part block was not written 6 us after its last record with FLUSH_TIMEOUT at 5000 cycles");
       write_register(ADDR_FLUSH_TIMEOUT, 300);
       drain("flush");
+
+      // a shorter FLUSH_TIMEOUT applies to the time that a part block has already waited
+      write_register(ADDR_FLUSH_TIMEOUT, 60000);
+      blocks_before = blocks_responded;
+      send(make_tx(6, 100));
+      #2500;
+      if (blocks_responded != blocks_before)
+        mismatch("a part block was written before FLUSH_TIMEOUT had passed");
+      write_register(ADDR_FLUSH_TIMEOUT, 2000);
+      #1000;
+      if (blocks_responded == blocks_before)
+        mismatch("a part block that had waited 2.4 us was not written within 1 us of FLUSH_TIMEOUT falling to 2,000 cycles");
+      write_register(ADDR_FLUSH_TIMEOUT, 300);
+      drain("FLUSH_TIMEOUT lowered while a part block waits");
 
       // RUN cleared in mid-traffic stops writing
       for (int p = 0; p < PORTS; p++)
