@@ -517,48 +517,59 @@ if {[info exists cts_detached]} {
 
 # Lock-up latches
 # A lock-up latch launches on the falling edge, and at the slow corner the
-# fall comes through the tree about 30 ps after the rise (cagg_port-11:
-# scan_lockup_0_0 at 330.2 ps, the latest flop on its leaf at 303.1 ps). Each
-# latch that falls after its clock's mean is moved one buffer up its branch,
-# and moved back where that leaves it further from the mean.
+# fall comes through the tree later than the rise, by about 30 ps in the
+# partition (cagg_port-11: scan_lockup_0_0 at 330.2 ps, the latest flop on its
+# leaf at 303.1 ps) and by 60 to 120 ps at the top's deeper trees (cagg-19).
+# Each latch that falls after its clock's mean moves up its branch one buffer
+# a round, for as long as that brings it nearer the mean.
 proc fall_latency {clock pin} {
   sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
   return [expr {([dict get $arrival $clock slow] - [clock_start $clock]) * 1e12}]
 }
 
-set lockups {}
+proc branch_parent {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      return [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  return "NULL"
+}
+
+set moving {}
 foreach inst [$block getInsts] {
   if {![string match DLL* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm CLK]
-  set leaf [$iterm getNet]
-  if {$leaf eq "NULL"} continue
+  if {[$iterm getNet] eq "NULL"} continue
   set pin [sta::find_pin [$inst getName]/CLK]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} continue
-  set clock [get_name $clocks]
-  set before [fall_latency $clock $pin]
-  set mean [clock_mean $clock]
-  if {$before <= $mean} continue
-  set parent "NULL"
-  foreach term [$leaf getITerms] {
-    if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
-      set parent [[[$term getInst] findITerm A] getNet]
-    }
+  lappend moving [list $inst $iterm $pin [get_name $clocks]]
+}
+
+for {set round 1} {$round <= 6 && [llength $moving]} {incr round} {
+  set means {}
+  set tried {}
+  foreach entry $moving {
+    lassign $entry inst iterm pin clock
+    if {![dict exists $means $clock]} { dict set means $clock [clock_mean $clock] }
+    set mean [dict get $means $clock]
+    set before [fall_latency $clock $pin]
+    set leaf [$iterm getNet]
+    set parent [branch_parent $leaf]
+    if {$before <= $mean || $parent eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $parent
+    lappend tried [list $inst $iterm $pin $clock $leaf $parent $before $mean]
   }
-  if {$parent eq "NULL"} continue
-  lappend lockups [list $inst $iterm $leaf $parent $pin $clock $before $mean]
-}
-foreach entry $lockups {
-  lassign $entry inst iterm leaf parent
-  $iterm disconnect
-  $iterm connect $parent
-}
-if {[llength $lockups]} {
+  if {![llength $tried]} break
   refresh_parasitics
+
+  set moving {}
   set moved_back 0
-  foreach entry $lockups {
-    lassign $entry inst iterm leaf parent pin clock before mean
+  foreach entry $tried {
+    lassign $entry inst iterm pin clock leaf parent before mean
     set after [fall_latency $clock $pin]
     if {abs($after - $mean) >= abs($before - $mean)} {
       $iterm disconnect
@@ -566,6 +577,7 @@ if {[llength $lockups]} {
       incr moved_back
       set kept "stays on [$leaf getName]"
     } else {
+      lappend moving [list $inst $iterm $pin $clock]
       set kept "moves to [$parent getName]"
     }
     puts [format "clock %s: lock-up latch %s falls at %.1f ps, %.1f ps one buffer up (mean %.1f ps): %s" \
