@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hooks are sourced inside a procedure, and the procedures below share these.
-global block dbu clock_buffer cts_detached start_cache
+global block dbu clock_buffer trunk_buffer cts_detached start_cache
 set start_cache {}
 
 # The port's own arrival is cached between parasitics estimates.
@@ -18,6 +18,16 @@ proc refresh_parasitics {} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+
+# Trunk stages are mostly the buffer's own delay (BUFx8_ASAP7_75t_L: 43 of
+# 55 ps a stage at SS in cagg-14), so a level may name a faster one.
+set trunk_buffer $clock_buffer
+if {[info exists ::env(CTS_TRUNK_BUFFER)]} {
+  set trunk_buffer [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+  if {$trunk_buffer eq "NULL"} {
+    utl::error FLW 33 "CTS_TRUNK_BUFFER $::env(CTS_TRUNK_BUFFER) is not a cell of the platform"
+  }
+}
 
 # Latency in ps at the slow corner, from the first cell on the clock port.
 # The port's own arrival is the driving cell's, which the top replaces by its
@@ -114,7 +124,7 @@ proc buffer_pin {iterm name} {
 # A chain of buffers from a clock port to one pin, one every step_um along
 # the way, up from the port first and then across. Returns the stage count.
 proc trunk {iterm port_name name step_um} {
-  global block dbu clock_buffer
+  global block dbu trunk_buffer
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   set x0 [[$bterm getBBox] xCenter]
@@ -133,7 +143,7 @@ proc trunk {iterm port_name name step_um} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
       set y $y1
     }
-    set buffer [odb::dbInst_create $block $clock_buffer ${name}_$stage]
+    set buffer [odb::dbInst_create $block $trunk_buffer ${name}_$stage]
     set output [odb::dbNet_create $block ${name}_${stage}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net

@@ -64,6 +64,12 @@ export CTS_EARLY_TAP_PS = 50
 export CTS_BLOCK_VIEWS = cagg_port $(PORT_VIEWS)/cagg_port_slow.lib
 export CTS_EARLY_TAP_REACH_UM = 150
 export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port)_clk 350)
+# Partition 0's core_clk pin, 570 um of trunk from the clock port, wants
+# 343 ps at SS once the partition's views carry its wires; its trunk of eight
+# BUFx8_ASAP7_75t_L stages reached it 48.7 ps late (cagg-19). The same trunk
+# in SLVT reaches it 66.7 ps sooner (probe on cagg-14's tree), and taps that
+# come early are padded to their goal.
+export CTS_TRUNK_BUFFER = BUFx8_ASAP7_75t_SL
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/global_route.tcl
