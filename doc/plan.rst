@@ -519,29 +519,33 @@ edge      signals                                                               
 south     8 receive ports x 78 (``rxN_clk``, ``rxN_rst_n``, data 64, keep 8,     1,007
           valid, sop, eop, err) = 624, ``core_clk`` and ``core_rst_n`` 2, AXI
           write address 86, write data 291, write response 4
-north     register port 86, ``ts_clk`` and ``time_gray`` 65, scan 81             232
+north     register port 86, ``ts_clk`` and ``time_gray`` 65, scan 97             248
 east      none                                                                   0
 west      none                                                                   0
 ========= ====================================================================== =======
 
-Along 490 um the south edge averages one pin every 0.49 um. The 381 AXI pins
-share about 90 um at the east end (0.24 um, five M5 tracks of 48 nm each).
+Along 560 um the south edge averages one pin every 0.56 um. The 381 AXI pins
+share the east column's 121 um (0.32 um, about seven M3 tracks each).
 
-The die is about 490 x 250 um (1.96:1). Along the south edge stand the eight
-partitions of about 42 x 128 um in port order from the west, with 8 um channels.
-Each sits over its own receive pins, and its ``cagg_rx_stage`` fills the strip
-of about 4 um between the pins and the partition, so receive data enters from
-the south. The width adds up as 8 x 42 + 8 x 8 (seven channels and the one east
-of partition 7) + 80 (east column) + 10 (margins) = 490 um. The height adds up
-as 4 (receive stage strip) + 128 (partitions) + 4 (clock spine) + 84 (queue
-band) + 30 (north strip) = 250 um.
+The die is 559.872 x 280.8 um (1.99:1), sized after the first synthesis, when
+the top proved to hold 88,000 cells rather than the 17,000 first planned.
+Along the south edge stand the eight partitions of 45.36 x 162 um in port
+order from the west, with 8.208 um channels. Each sits over its own receive
+pins, and its ``cagg_rx_stage`` fills the strip of 5.4 um between the pins and
+the partition, so receive data enters from the south. The width adds up as
+9 x 8.208 (a channel west of each partition and one east of partition 7) +
+8 x 45.36 + 123.12 (east column) = 559.872 um. The height adds up as 6.48
+(receive stage strip and core margin) + 162 (partitions) + 4.32 (spine) + 84
+(queue band) + 24 (north strip and core margin) = 280.8 um. Every step is a
+multiple of 0.432 um across and 2.16 um up, so partitions and macros land on
+the routing tracks.
 
 * The queue band holds each port's two ``fakeram_256x128`` right over its
   partition. Their pins are all on one long side, so the left macro is placed
   in R0 and the right one mirrored, and both pin edges face the channels where
   ``cagg_queue`` sits. The queue stream runs straight north out of the
   partition. The 256-bit read bus runs east along the band.
-* The east column of about 80 um holds the merge, the duplicate table along
+* The east column of 123.12 um holds the merge, the duplicate table along
   the east edge above the block buffers, the two block buffers side by side
   (66.5 um, and a 12 um pin channel between them) low against the east edge, next to
   the AXI pins, and the AXI register bank at the south-east corner. Against
