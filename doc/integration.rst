@@ -23,7 +23,8 @@ signed off. The partition is signed off as cagg_port-11.
 
 The chip takes the top as its routed database gives it (DEF, netlist, SPEF
 and GDS, with the partition's layout merged into the GDS), with the SDC of each
-mode from ``constraints/``. No LEF or Liberty view of the top is written yet.
+mode from ``constraints/``. ``make handoff`` writes these, with a LEF and a
+Liberty view of the top for each corner, into one folder per level.
 
 Pin plan
 --------
@@ -529,9 +530,15 @@ partition's ``core_clk`` and ``rx_clk`` pin off the tree and taps it early by
 the partition's own insertion in its slow view, so that the partition's
 registers line up with the top's.
 
-The top runs so far (cagg-10 to cagg-17) were built on cagg_port-10's views.
-cagg_port-11 has the same LEF, and the top has not been rebuilt on its Liberty
-views.
+The top runs up to cagg-18 were built on views written without the
+partition's wire parasitics (the extraction in the view's own session did not
+reach the timer), which put q_valid's clock-to-output 85 ps early at SS and
+the partition's core_clk insertion 48 ps short. ``make views-port`` now reads
+the partition's routed SPEF, and cagg-19 is the first top tree built on such
+views (cagg_port-11's). A Liberty view of the top is written by
+``make handoff``, with the same caveat that the timing model leaves out the
+wire from each output buffer to its pin (13.6 to 14.5 ps on the AXI outputs
+of cagg-10).
 
 A derivative must redo the figures that its change reaches:
 

@@ -29,3 +29,5 @@ cagg-16,cagg,5_1_grt global route (cagg-15 with clock nets on M5-M7),-161.8 (glo
 cagg-17,cagg,5_2_route stopped in its second iteration (global route with timing repair on cagg-13's tree),-122.8 (global routes after repair),-292 (global routes after repair),-23.1 (global routes after repair),0 (before repair),"70,211 after iteration 0",not read
 cagg-14,cagg,5_1_grt global route with timing repair (whole flow from the floorplan with both hooks),-91.4 (global routes after repair),-3015 (global routes after repair),-34.0 (global routes after repair),148 (one routing cell),not run,not read
 cagg_port-11,cagg_port,6_final (ECO second round; full sign-off PASS),+55.7,not read,+9.6,not read,0,3467
+cagg-18,cagg,5_2_route killed by the out-of-memory handler in iteration 2 (cagg-14's global route),-91.4 (global routes after repair),-3015 (global routes after repair),-34.0 (global routes after repair),148 (one routing cell),"70,583 after iteration 0; 17,058 after iteration 1",not read
+cagg-19,cagg,4_cts stopped in the tree's hold repair (full pin plan; partition views on the routed SPEF),-97.5 (after the tree's setup repair),-8495 (after the tree's setup repair),-170.9 (before the hold repair),not run,not run,not read
