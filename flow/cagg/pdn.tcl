@@ -8,7 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the M7 supply pins
 # M5 feeds the rails in the channels and strips, M6 crosses the partitions'
-# M5 supply pins, and M7 carries the block's own supply pins. The M6 to M7
+# M5 supply pins, and M7 carries the block's own supply pins. The M5 pairs
+# stand 4.32 um apart, twice the partition's pitch: each carries a via stack
+# from M2, whose M3 and M4 pads the top's long wires ran against (31% of
+# cagg-18's router markers after two iterations). With every second pair
+# taken out of cagg-14's grid, the router's first iteration left 57,971
+# markers against 70,583 (cagg-20). The M6 to M7
 # vias are spread to a 78 nm cut pitch, since pdngen's default array breaks
 # the V6 spacing rule. Over the queue SRAMs the M6 straps are cut back after
 # the grid is built (band_straps.tcl, the stage's POST_PDN_TCL), to leave M6
@@ -16,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4 \
   -extend_to_boundary
