@@ -195,8 +195,25 @@ if {$unguided} {
   global_route -congestion_iterations 30 -allow_congestion
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231, cagg_port-12's second round). Every signal wire is then
+# taken off and routed again from the guides.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "detailed route stopped on $message: $rerouted nets routed again from their guides"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+}
 
 # Nets left with violations are routed once more from scratch, their
 # neighbours' wires kept. In cagg_port-09 one write data pin of u_fifo_high
