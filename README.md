@@ -45,7 +45,8 @@ Open, with the best figure and what limits it:
 - The partition's own clock report: its core_clk window with the register
   file read clocks is 110.7 ps at SS against 100 ps, set by the scan lock-up
   latch, which launches on the falling edge (cagg_port-11). The tree now moves
-  such latches up their branch; cagg_port-12 measures it.
+  such latches up their branch: cagg_port-12 reads 80.0 ps after its first
+  ECO round, and its second round and sign-off have not ended.
 - `make signoff` has not run from a clean checkout in one go. Its steps now
   run side by side in three phases; with the top's detailed route alone at
   four hours or more, it does not fit in a working session yet.
@@ -66,7 +67,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | cagg_port-11 (fb22826) |
 | partition setup / hold | met | +55.7 ps at SS; +14.6 ps func, +9.6 ps shift at FF | cagg_port-11 |
 | partition routing, LVS, DRC, IR | clean, 1% | clean, 0 judged markers, 0.20% | cagg_port-11 |
-| partition clock window with read clocks | 100 ps at SS | 110.7 ps (the lock-up latch; 83.7 ps without it) | make report-clocks-port on cagg_port-11 |
+| partition clock window with read clocks | 100 ps at SS | 110.7 ps, set by the lock-up latch; 80.0 ps with the latch moved up | make report-clocks-port on cagg_port-11; on cagg_port-12 after its first ECO round (3819c54 tree) |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
 | hold buffers | 8% (partition), 10% (top) of cell area | 5.33%, 5.62% | make report-hold-port on cagg_port-11, report-hold-top on cagg-10 (1975668) |
