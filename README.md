@@ -58,11 +58,11 @@ runs/history.rst the figures of earlier runs that no longer stand.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, all runs | pass | 24 of 24 items pass | signoff bench (2349b74) |
-| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 | signoff bench (3053e6d) |
-| drops at line rate, 64-byte frames | 0 | 0 | signoff bench (3053e6d) |
-| mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | signoff mutants (2349b74) |
-| coverage | 90% of lines and branches | top 98.4% of lines; partition 96.7% of lines, 95.8% of branches | signoff coverage (2349b74; cagg_port-11) |
+| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (2349b74) |
+| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (2349b74) |
+| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (2349b74) |
+| mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | top: signoff mutants in .ci/run (2349b74); partition: signoff --only mutants on the same commit |
+| coverage | 90% of lines and branches | top 98.4% of lines, 97.8% of branches; partition 96.7% and 95.8% | top: signoff coverage in .ci/run (2349b74); partition: cagg_port-11 sign-off |
 | protocol models | no error, under 5 min each | all pass | make model (194ebe0) |
 | partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | cagg_port-11 (fb22826) |
 | partition setup / hold | met | +55.7 ps at SS; +14.6 ps func, +9.6 ps shift at FF | cagg_port-11 |
