@@ -112,7 +112,9 @@ lock, design, bench, mutant and coverage checks of the sign-off, the flow of
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, and the failing cases of the project's own
-checks (each must be seen to fail).
+checks (each must be seen to fail). A run from a clean checkout of b27f9dc
+with an empty HOME passed its 13 steps (3 threads, beside a detailed route);
+the commits after it change only documents and run records.
 
 | target | what it does |
 |---|---|
