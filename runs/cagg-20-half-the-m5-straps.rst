@@ -26,10 +26,19 @@ on 11 threads, with only a partition run beside it.
      M5 Short                          1,727                 528
      V3 / V4 cut spacing           992 / 1,339           578 / 450
    iteration 0 time                 79.8 min            61.4 min
+   iteration 1 markers                17,058              11,589
+     touching the supply grid          5,320               3,119
+     north strip                       4,403               2,270
+     east column west / middle     4,485 / 2,141       3,041 / 1,668
+     spine                             1,078                 705
+   iteration 1 time                 79 min              75.7 min
    peak memory                      29.8 GB             28.8 GB
 
 The M4 and via classes fell by half or more; M2, where the cells' pins are
-reached, hardly moved. The flow's grid now has its M5 pairs at 4.32 um
+reached, hardly moved. After the second iteration the markers are 32% fewer,
+and the north strip holds half as many. The east column (5,412) and the M2
+end-of-line keep-out (2,368) are now the largest groups. The run went on into
+its third iteration, which this record does not cover. The flow's grid now has its M5 pairs at 4.32 um
 (34c0953). The static IR drop of the sparser grid has not been measured: the
 first pass read 0.76% at the top against 2%, and the rails are now fed every
 4.32 um instead of every 2.16 um.

@@ -31,5 +31,5 @@ cagg-14,cagg,5_1_grt global route with timing repair (whole flow from the floorp
 cagg_port-11,cagg_port,6_final (ECO second round; full sign-off PASS),+55.7,not read,+9.6,not read,0,3467
 cagg-18,cagg,5_2_route killed by the out-of-memory handler in iteration 2 (cagg-14's global route),-91.4 (global routes after repair),-3015 (global routes after repair),-34.0 (global routes after repair),148 (one routing cell),"70,583 after iteration 0; 17,058 after iteration 1",not read
 cagg-19,cagg,4_cts stopped in the tree's hold repair (full pin plan; partition views on the routed SPEF),-97.5 (after the tree's setup repair),-8495 (after the tree's setup repair),-170.9 (before the hold repair),not run,not run,not read
-cagg-20,cagg,5_2_route iterations 0 and 1 (cagg-14's global routes with every second M5 strap pair removed),-91.4 (global routes after repair; cagg-14),-3015 (cagg-14),-34.0 (cagg-14),148 (cagg-14),"57,971 after iteration 0",not read
+cagg-20,cagg,5_2_route iterations 0 and 1 (cagg-14's global routes with every second M5 strap pair removed),-91.4 (global routes after repair; cagg-14),-3015 (cagg-14),-34.0 (cagg-14),148 (cagg-14),"57,971 after iteration 0; 11,589 after iteration 1",not read
 cagg_port-12,cagg_port,6_final after the first ECO round (second round stopped on DRT-1231; lock-up latch moved up),not read,not read,not read,not read,0 (base route),not read

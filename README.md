@@ -35,7 +35,8 @@ Open, with the best figure and what limits it:
   north strip and the east column and 31% against the supply grid's via
   stacks; the run was killed by the out-of-memory handler in its third
   iteration. With half the M5 straps on the same database (cagg-20) the first
-  iteration left 57,971, and the flow's grid now has them at 4.32 um.
+  two iterations left 57,971 and 11,589, and the flow's grid now has them at
+  4.32 um. The east column holds most of what is left.
 - Top timing. With the partition's views timed on its routed parasitics
   (they had been written without them, 85 ps short at q_valid), setup after
   the tree is -97.5 ps at SS, all on the path from partition 0's q_valid into
@@ -73,7 +74,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | hold buffers | 8% (partition), 10% (top) of cell area | 5.33%, 5.62% | make report-hold-port on cagg_port-11, report-hold-top on cagg-10 (1975668) |
 | SLVT share | at most 35% | partition 5.24% | make report-cells-port on cagg_port-11 |
 | top setup after the tree | met | -97.5 ps at SS (u_queue0.mark_valid) | cagg-19 (3819c54 flow, stopped in the hold repair) |
-| top detailed route | clean | 70,583 markers after iteration 0, 17,058 after iteration 1; with half the M5 straps 57,971 after iteration 0 | cagg-18 (cagg-14's global route); cagg-20 (34c0953 grid) |
+| top detailed route | clean | 70,583 markers after iteration 0, 17,058 after iteration 1; with half the M5 straps 57,971 and 11,589 | cagg-18 (cagg-14's global route); cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-11, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
