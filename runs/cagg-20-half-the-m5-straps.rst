@@ -13,7 +13,7 @@ that cagg-18 routed, and removed every second M5 strap pair with the vias
 inside it (a scratch script on the database: 423 strap pieces and 159,842
 vias). Placement, global routes and everything else stayed as they were, so
 the detailed route's first iteration compares with cagg-18's directly. It ran
-on 11 threads, with only a partition run beside it.
+on 11 threads, with a partition run and a CI run beside it at lower priority.
 
 .. code-block:: text
 
