@@ -167,19 +167,20 @@ grt-probe-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/global_route_stage.tcl RUN_LOG_NAME_STEM=grt_probe_$(PROBE_STAGE) \
 	  PROBE_STAGE=$(PROBE_STAGE)
 
-# The top's first pass: the detailed router's iterations 0 and 1 (its end
-# iteration TOP_ROUTE_ITERATIONS = 1), no antenna rounds. On
-# cagg-10's global route (158 overflow, long detours in the queue band) the
-# first iteration took 67 minutes on 12 threads and left 63,626 violations,
-# and the second had cut them to 60,954 at a fifth of its way after 12
-# minutes; the full route would not end within a working session. The
-# platform has no antenna diode, so the flow's antenna rounds would only run
-# the whole detailed route again. Raise TOP_ROUTE_ITERATIONS (the flow's
-# default is 64) once the band is cured.
-TOP_ROUTE_ITERATIONS ?= 1
+# The top's detailed route: the router's iterations up to TOP_ROUTE_ITERATIONS
+# (the flow's default of 64), no antenna rounds, since the platform has no
+# antenna diode and the flow's rounds would only run the whole route again.
+# Its DRC report is written after every iteration from the second on. On
+# cagg-14's global route with every second M5 strap pair removed (cagg-20, 11
+# threads) iteration 0 took 61 minutes and left 57,971 markers, iteration 1
+# 76 minutes and 11,589; the whole route is estimated at four to five hours
+# and needs about 30 GB. TOP_ROUTE_ITERATIONS = 0 runs the first iteration
+# alone, to judge a placement or grid in about an hour.
+TOP_ROUTE_ITERATIONS ?= 64
 
 route-top: grt-top
-	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	$(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  DETAILED_ROUTE_ARGS="-droute_end_iter $(TOP_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1" \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: route-top
