@@ -47,8 +47,10 @@ proc free_boxes {x0 y0 x1 y1 blocked} {
 
 set halo [expr {round(1.08 * $dbu)}]
 set blocked {}
-foreach inst [$block getInsts] {
+set insts [$block getInsts]
+foreach inst $insts {
   if {![$inst isBlock]} continue
+  set macro($inst) 1
   set box [$inst getBBox]
   if {[$box xMax] <= $west} continue
   lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
@@ -63,62 +65,75 @@ foreach box [free_boxes $west [$core yMin] [$core xMax] [$core yMax] $blocked] {
 set group [odb::dbGroup_create $region east_column]
 
 # Labels: 1 for the region, 0 for elsewhere, -1 for shared logic
-set label [dict create]
 set front {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} continue
+foreach inst $insts {
+  if {[info exists macro($inst)]} continue
   set name [$inst getName]
   if {[regexp {^u_(merge|dedup|packer|axi)[./]} $name]} {
-    dict set label $name 1
+    set label($inst) 1
     lappend front $inst
   } elseif {[regexp {^u_} $name]} {
-    dict set label $name 0
+    set label($inst) 0
     lappend front $inst
   }
 }
 
-proc region_neighbours {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pins [$net getITerms]
-    if {[llength $pins] > 64} continue
-    foreach pin $pins {
-      set other [$pin getInst]
-      if {$other ne $inst} { lappend found $other }
-    }
+# Walk graph
+# Each gate lists the nets it drives or reads, and each net its gates, with
+# the macros left out.
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] > 64} continue
+  incr count
+  set gates {}
+  foreach pin $pins {
+    set inst [$pin getInst]
+    if {[info exists macro($inst)]} continue
+    lappend gates $inst
+    if {[$pin isInputSignal] || [$pin isOutputSignal]} { lappend nets($inst) $count }
   }
-  return $found
+  set cells($count) $gates
 }
 
+# The walk goes net by net: a net reached from both sides in one step makes
+# all its free gates shared. Once walked, a net has no free gates left, so it
+# is walked only once.
 while {[llength $front]} {
-  set reached [dict create]
+  array unset heads
   foreach inst $front {
-    set side [dict get $label [$inst getName]]
-    if {$side < 0} continue
-    foreach other [region_neighbours $inst] {
-      set name [$other getName]
-      if {[dict exists $label $name] || [$other isBlock]} continue
-      if {[dict exists $reached $name] && [dict get $reached $name] != $side} {
-        dict set reached $name -1
-      } else {
-        dict set reached $name $side
+    set side $label($inst)
+    if {$side < 0 || ![info exists nets($inst)]} continue
+    foreach net $nets($inst) {
+      if {[info exists walked($net)]} continue
+      if {![info exists heads($net)]} {
+        set heads($net) $side
+      } elseif {$heads($net) != $side} {
+        set heads($net) -1
       }
     }
   }
-  set front {}
-  dict for {name side} $reached {
-    dict set label $name $side
-    lappend front [$block findInst $name]
+  array unset reached
+  foreach {net side} [array get heads] {
+    set walked($net) 1
+    foreach other $cells($net) {
+      if {[info exists label($other)]} continue
+      if {[info exists reached($other)] && $reached($other) != $side} {
+        set reached($other) -1
+      } else {
+        set reached($other) $side
+      }
+    }
   }
+  set front [array names reached]
+  array set label [array get reached]
 }
 
 set members 0
-dict for {name side} $label {
+foreach {inst side} [array get label] {
   if {$side == 1} {
-    $group addInst [$block findInst $name]
+    $group addInst $inst
     incr members
   }
 }
