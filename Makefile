@@ -54,8 +54,14 @@ final-port: route-port
 
 # ECO on the routed partition into the variant eco: scan port buffers, hold in
 # shift and func, legalization and routing of the touched nets, then the
-# flow's final report and GDS. A second round repairs from the first round's
-# extracted result. The base stage files are only read.
+# flow's final report and GDS. The base stage files are only read.
+# PORT_ECO_SECOND_ROUND = 1 adds a second round, which repairs hold to its
+# margin from the first round's extracted result. Its incremental route
+# stopped on a pin without access point (DRT-1231) in cagg_port-12 and
+# cagg_port-13, and the reroute of every net that follows in the same session
+# stalled at 1,925 markers; the first round alone left hold at +11.8 ps (func)
+# and +10.0 ps (shift) at FF (cagg_port-13).
+PORT_ECO_SECOND_ROUND ?= 0
 PORT_ECO_FLOW = $(PORT_FLOW) FLOW_VARIANT=eco
 PORT_ECO_RESULTS = build/flow/cagg_port/results/asap7/cagg_port/eco
 
@@ -70,9 +76,11 @@ $(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/eco_shift.tcl 
 	  ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
 	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
 	$(PORT_ECO_FLOW) do-6_report do-gds
+ifeq ($(PORT_ECO_SECOND_ROUND),1)
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route2 \
 	  ECO_ROUTE_SOURCE=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef
 	$(PORT_ECO_FLOW) do-6_report do-gds
+endif
 
 # Picture of the routed partition for the documents
 image-port-routed: eco-port

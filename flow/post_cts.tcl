@@ -531,7 +531,10 @@ if {[info exists cts_detached]} {
 # partition (cagg_port-11: scan_lockup_0_0 at 330.2 ps, the latest flop on its
 # leaf at 303.1 ps) and by 60 to 120 ps at the top's deeper trees (cagg-19).
 # Each latch that falls after its clock's mean moves up its branch one buffer
-# a round, for as long as that brings it nearer the mean.
+# a round, for as long as that brings it nearer the mean. It moves to the new
+# net's driver as well: left at its leaf, it hung at the far end of an upper
+# tree net (cagg_port-13: 69.8 ps of clock slew at TT against 60 ps, 28 um
+# from the driver, behind eleven leaf buffers).
 proc fall_latency {clock pin} {
   sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] fall 1]
@@ -569,9 +572,11 @@ for {set round 1} {$round <= 6 && [llength $moving]} {incr round} {
     set leaf [$iterm getNet]
     set parent [branch_parent $leaf]
     if {$before <= $mean || $parent eq "NULL"} continue
+    set origin [$inst getLocation]
     $iterm disconnect
     $iterm connect $parent
-    lappend tried [list $inst $iterm $pin $clock $leaf $parent $before $mean]
+    place_near $inst {*}[driver_location $parent]
+    lappend tried [list $inst $iterm $pin $clock $leaf $parent $before $mean $origin]
   }
   if {![llength $tried]} break
   refresh_parasitics
@@ -579,11 +584,12 @@ for {set round 1} {$round <= 6 && [llength $moving]} {incr round} {
   set moving {}
   set moved_back 0
   foreach entry $tried {
-    lassign $entry inst iterm pin clock leaf parent before mean
+    lassign $entry inst iterm pin clock leaf parent before mean origin
     set after [fall_latency $clock $pin]
     if {abs($after - $mean) >= abs($before - $mean)} {
       $iterm disconnect
       $iterm connect $leaf
+      $inst setLocation {*}$origin
       incr moved_back
       set kept "stays on [$leaf getName]"
     } else {
