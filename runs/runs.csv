@@ -33,3 +33,6 @@ cagg-18,cagg,5_2_route killed by the out-of-memory handler in iteration 2 (cagg-
 cagg-19,cagg,4_cts stopped in the tree's hold repair (full pin plan; partition views on the routed SPEF),-97.5 (after the tree's setup repair),-8495 (after the tree's setup repair),-170.9 (before the hold repair),not run,not run,not read
 cagg-20,cagg,5_2_route iterations 0 and 1 (cagg-14's global routes with every second M5 strap pair removed),-91.4 (global routes after repair; cagg-14),-3015 (cagg-14),-34.0 (cagg-14),148 (cagg-14),"57,971 after iteration 0; 11,589 after iteration 1",not read
 cagg_port-12,cagg_port,6_final after the first ECO round (second round stopped on DRT-1231; lock-up latch moved up),not read,not read,not read,not read,0 (base route),not read
+cagg_port-13,cagg_port,6_final after the first ECO round (clean rebuild; second round stopped on DRT-1231; sign-off FAIL on clock slew at the lock-up latch),+43.1,0,+10.0,not read,0,3467
+cagg-21,cagg,5_1_grt global route before repair (clean rebuild; repair stopped),-442.4 (global routes before repair),-253364 (global routes before repair),-159.4 (global routes before repair),577,not run,16627 (after the tree)
+cagg-22,cagg,5_1_grt global route before repair (cagg-21 with pin-access padding; repair stopped),-658.4 (global routes before repair),-273096 (global routes before repair),-151.6 (global routes before repair),600,not run,not read
