@@ -8,7 +8,22 @@ lock-up latches moved up their branch in rounds. It is the first whole run of
 all of these together. Floorplan and placement used views of the placed
 partition, and the tree and global route views of the routed partition before
 its ECO, read on its SPEF, so that the top could start before the partition
-was done. Both have the final LEF (the same text).
+was done. Both have the final LEF (the same text). The committed flow places
+the top on the routed partition's views (make place-top writes them first),
+so cagg-21's placement is not the committed flow's. The placed partition has
+ideal clocks, and its views are a whole insertion off at the boundary:
+
+.. code-block:: text
+
+   cagg_port_slow.lib               placed views   routed views (before the ECO)
+   q_valid clock to output            209.2 ps       483.0 ps
+   q_data[0] clock to output          139.2 ps       442.3 ps
+   q_ready setup                      -96.9 ps       177.6 ps
+
+The timing-driven placement then saw every path across the partitions' edges
+about 275 ps easier than it is. Its picture (doc/images/cagg_placed.png)
+shows the east column's logic packed in a tall strip against the column's
+west edge, where cagg-14 spread it into the column's middle.
 
 .. code-block:: text
 
@@ -53,6 +68,25 @@ After the tree's repair, with the flow's clock wire estimate on M5:
      scan links 9,877 (u_axi 1,821, u_packer 1,153, u_merge 790), macro pins 378,
      ports 132, crossings 84, other 759            (make report-hold-top on 4_cts.odb)
 
+The worst setup path, read again on the tree's database with the flow's M5
+clock wire estimate (a session of its own, slow corner), starts at partition
+0's core_clk pin, which the SLVT trunk reaches at 380.6 ps. The partition's
+view puts q_valid out 535.7 ps later; nine gates and a wire of 104 ps between
+two placement buffers follow before queue 0's mark_valid, whose clock arrives
+at 575.5 ps:
+
+.. code-block:: text
+
+   u_port0/core_clk (cagg_port)                        380.6
+   u_port0/q_valid (cagg_port)                 535.7   916.3
+   _106633_ INVx2 ... _163470_ OA211x2                 1186.9   (nine gates)
+   place18608/Y -> place18606/A (313 ps slew)  103.6   1324.9
+   u_queue0.mark_valid$_SDFF_PN0_/D                    1435.7
+   slack                                               -66.5 ps
+
+The partition's registers launch at about the top's mean, so the cone's
+placement, far from queue 0, sets this path.
+
 The worst hold path, read again on the tree's database with the platform's
 stock clock wire estimate (51 ohm/um, so its figures are pessimistic), is a
 scan link from an AXI data slice behind its clock gate, whose registers stand
@@ -83,6 +117,8 @@ legalization). The stage's timing repair printed no progress line in 25
 minutes after its first, and was stopped; the detailed route was not started,
 since neither the overflow nor the timing is near closure.
 
-Still open: the cause of the hold buffers' tenfold rise against cagg-14, the
-long upper clock nets in the AXI corner, the read bus overflow at the band's
-east end and the -442 ps on the packer's head data.
+The overflow sits where the packed strip meets the band, so the placement on
+the wrong views is the first suspect for it and for the -442 ps; a placement
+on the routed views has to be judged before anything else here. Still open as
+well: the cause of the hold buffers' tenfold rise against cagg-14 and the long
+upper clock nets in the AXI corner.

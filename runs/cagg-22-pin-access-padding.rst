@@ -31,3 +31,5 @@ The comparison the padding was made for, the detailed router's markers in the
 two regions, was not run: with 600 overflow and -658 ps, neither global route
 is ready for detailed routing. On the global route the padding costs 23 more
 overflow and 216 ps more on the packer's head data. TOP_PAD_SITES stays 0.
+Both runs placed the top on views of the placed partition (see cagg-21), so
+the padding has to be judged again on a placement from the routed views.
