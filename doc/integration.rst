@@ -19,7 +19,9 @@ core_clk tree. None of the later top runs (cagg-11 to cagg-17, cagg-14 being
 the whole committed flow from the floorplan) has a finished detailed route.
 Every figure below
 names its run, and a figure from any top run comes from a database that is not
-signed off. The partition is signed off as cagg_port-11.
+signed off. The last partition run signed off is cagg_port-11. Its rebuild on
+the present flow (cagg_port-13) passes every check but the clock slew at its
+scan lock-up latch (69.8 ps at TT against 60 ps).
 
 The chip takes the top as its routed database gives it (DEF, netlist, SPEF
 and GDS, with the partition's layout merged into the GDS), with the SDC of each
