@@ -1,5 +1,7 @@
 # ECO on a routed level, second session: func hold margin, legalization and
-# incremental routing of the touched nets, on the result of eco_shift.tcl.
+# the global route of the touched nets, on the result of eco_shift.tcl. Their
+# wires are taken off and the result is written as 6_eco_guided.odb, which
+# flow/eco_detail_route.sh routes.
 # A second round (ECO_ROUTE_SOURCE, the first round's final database, with its
 # own SPEF and no shift cells) repairs what the first round's estimates missed.
 # The level's func SDC is constraints/DESIGN_NAME.func.sdc. ECO_SETUP_MARGIN
@@ -195,61 +197,8 @@ if {$unguided} {
   global_route -congestion_iterations 30 -allow_congestion
 }
 
-# The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231, cagg_port-12's second round). Every signal wire is then
-# taken off and routed again from the guides.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "detailed route stopped on $message: $rerouted nets routed again from their guides"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
-}
-
-# Nets left with violations are routed once more from scratch, their
-# neighbours' wires kept. In cagg_port-09 one write data pin of u_fifo_high
-# kept a short to VSS through all 64 iterations of both routes.
-set report [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
-set violating {}
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set violating $name $net }
-}
-close $report
-if {[dict size $violating]} {
-  puts "nets with violations, routed again: [dict keys $violating]"
-  global_route -start_incremental
-  dict for {name net} $violating {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc_again.rpt \
-    -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  lappend open_nets [$net getName]
-}
-if {[llength $open_nets]} {
-  utl::error FLW 40 "[llength $open_nets] nets without wires after routing: $open_nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The detailed route runs in sessions of its own (flow/eco_detail_route.tcl),
+# since a session whose detailed route has stopped on a pin without access
+# point (DRT-1231) does not route well again: in cagg_port-13's second round
+# the reroute of every net in the same session stalled at 1,925 markers.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_guided.odb
