@@ -55,20 +55,24 @@ final-port: route-port
 # ECO on the routed partition into the variant eco: scan port buffers, hold in
 # shift and func, legalization and routing of the touched nets, then the
 # flow's final report and GDS. The base stage files are only read.
-# PORT_ECO_SECOND_ROUND = 1 adds a second round, which repairs hold to its
-# margin from the first round's extracted result; the first round alone left
-# hold at +11.8 ps (func) and +10.0 ps (shift) at FF (cagg_port-13). Each
-# round's detailed route runs in sessions of its own (eco_detail_route below):
-# in the session of the repair, a route that had stopped on a pin without
-# access point (DRT-1231, cagg_port-12 to cagg_port-14) and was started again
-# on every net stalled at 1,925 markers.
-PORT_ECO_SECOND_ROUND ?= 0
+# A second round (PORT_ECO_SECOND_ROUND, on by default; 0 leaves it out)
+# works from the first round's extracted result: it repairs slew first, on
+# the routed parasitics, and then setup and hold to their margins. The first
+# round alone left hold at +11.8 ps (func) and +10.0 ps (shift) at FF
+# (cagg_port-13), but in cagg_port-14 its reroute left 27 pins of one net up
+# to 8 ps over the slew limit at FF. Each round's detailed route runs in
+# sessions of its own (eco_detail_route below): in the session of the repair,
+# a route that had stopped on a pin without access point (DRT-1231,
+# cagg_port-12 to cagg_port-14) and was started again on every net stalled at
+# 1,925 markers.
+PORT_ECO_SECOND_ROUND ?= 1
 PORT_ECO_FLOW = $(PORT_FLOW) FLOW_VARIANT=eco
 PORT_ECO_RESULTS = build/flow/cagg_port/results/asap7/cagg_port/eco
 PORT_ECO_LOGS = build/flow/cagg_port/logs/asap7/cagg_port/eco
 
 # The ECO's detailed route (flow/eco_detail_route.tcl), each attempt in a
-# session of its own: $(1) the variant's flow, $(2) its results, $(3) its logs.
+# session of its own: $(1) the variant's flow, $(2) its results, $(3) its logs,
+# $(4) the stem of its logs.
 # When the router stops on a pin without access point (DRT-1231), the pin is
 # added to 6_eco_drt_pins.txt and the next session frees the nets of its cell
 # before it routes. Four sessions at most; a stop for any other reason ends
@@ -76,10 +80,10 @@ PORT_ECO_LOGS = build/flow/cagg_port/logs/asap7/cagg_port/eco
 define eco_detail_route
 	rm -f $(2)/6_eco_drt_pins.txt $(2)/6_1_fill.odb
 	for attempt in 1 2 3 4; do \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_eco_drt$$attempt; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=$(4)$$attempt; \
 	  test -f $(2)/6_1_fill.odb && break; \
-	  grep -o 'DRT-1231] Pin [^ ]* does not' $(3)/6_eco_drt$$attempt.log | cut -d' ' -f3 \
-	    >> $(2)/6_eco_drt_pins.txt || { tail -30 $(3)/6_eco_drt$$attempt.log; exit 1; }; \
+	  grep -o 'DRT-1231] Pin [^ ]* does not' $(3)/$(4)$$attempt.log | cut -d' ' -f3 \
+	    >> $(2)/6_eco_drt_pins.txt || { tail -30 $(3)/$(4)$$attempt.log; exit 1; }; \
 	done; \
 	test -f $(2)/6_1_fill.odb || { echo "ECO detailed route stopped on DRT-1231 in 4 sessions"; exit 1; }
 endef
@@ -94,13 +98,13 @@ $(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/eco_shift.tcl 
 	  ECO_PORT_BUFFERS="scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[3]"
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef
-	$(call eco_detail_route,$(PORT_ECO_FLOW),$(PORT_ECO_RESULTS),$(PORT_ECO_LOGS))
+	$(call eco_detail_route,$(PORT_ECO_FLOW),$(PORT_ECO_RESULTS),$(PORT_ECO_LOGS),6_eco_drt)
 	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
 	$(PORT_ECO_FLOW) do-6_report do-gds
 ifeq ($(PORT_ECO_SECOND_ROUND),1)
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route2 \
 	  ECO_ROUTE_SOURCE=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef
-	$(call eco_detail_route,$(PORT_ECO_FLOW),$(PORT_ECO_RESULTS),$(PORT_ECO_LOGS))
+	$(call eco_detail_route,$(PORT_ECO_FLOW),$(PORT_ECO_RESULTS),$(PORT_ECO_LOGS),6_eco2_drt)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 endif
 
@@ -240,7 +244,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/eco_shift.tcl fl
 	  ECO_PORT_BUFFERS="$(TOP_SCAN_IN_BUFFERS)" ECO_HOLD_CHAIN_CELL=HB4xp67_ASAP7_75t_R
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef ECO_SETUP_MARGIN=20 ECO_REPAIR_DESIGN=0
-	$(call eco_detail_route,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS))
+	$(call eco_detail_route,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),6_eco_drt)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_FLOW) do-6_report do-gds
 

@@ -71,6 +71,17 @@ foreach name $shift_cells {
   }
 }
 
+# Slew margin, second round
+# The first round's route can lengthen nets that it did not repair: in
+# cagg_port-14 it left the 58 loads of net4792 up to 8 ps over the 320 ps
+# limit at the fast corner. The second round repairs slew first, while every
+# net still has its routed parasitics and before the setup repair splits any.
+set repair_slew [expr {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)}]
+if {$second_round && $repair_slew} {
+  repair_design -slew_margin 20 -cap_margin 10
+  report_slack "func after slew repair"
+}
+
 # Setup margin in func
 # Sign-off read the q_ready paths into u_fifo_read 44 ps worse than this
 # session does (-37.8 ps against +6.6 ps in cagg_port-09), so setup is repaired
@@ -95,12 +106,11 @@ report_slack "func after repair"
 # Slew margin
 # The rerouted nets beside the new cells came out up to 3 ps over the slew
 # limit at the fast corner, so the limit is repaired here with a margin.
-# In the second round, repair_design stops on a net that the setup repair has
-# just split (RSZ-0074, no tree from its global route), so it runs in the
-# first round only; sign-off's slew check covers the second round's cells.
+# After the setup repair, repair_design stopped on a net that the repair had
+# just split (RSZ-0074, no tree from its global route, cagg_port-10's second
+# round), so the second round runs it before the timing repairs (above).
 # At the top it took about a minute for every 1,000 nets in the global route
 # stage of cagg-09, so the top leaves it out (ECO_REPAIR_DESIGN = 0).
-set repair_slew [expr {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)}]
 if {!$second_round && $repair_slew} {
   repair_design -slew_margin 20 -cap_margin 10
 }
