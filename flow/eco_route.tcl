@@ -71,14 +71,70 @@ foreach name $shift_cells {
   }
 }
 
-# Slew margin, second round
+# Slew, second round
 # The first round's route can lengthen nets that it did not repair: in
-# cagg_port-14 it left the 58 loads of net4792 up to 8 ps over the 320 ps
-# limit at the fast corner. The second round repairs slew first, while every
-# net still has its routed parasitics and before the setup repair splits any.
+# cagg_port-14 it left 27 of the 58 loads of net4792 up to 8 ps over the
+# 320 ps limit at the fast corner. repair_design has no parasitics of its own
+# in this session (EST-0027) and left that net as it was, although it counted
+# the violation. So each net that the routed parasitics put over a slew limit
+# at any corner gets a buffer in front of the half of its loads that lies
+# farther from its driver, placed at their centre, before the setup repair
+# splits any net.
+proc find_named_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  return $inst
+}
 set repair_slew [expr {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)}]
 if {$second_round && $repair_slew} {
-  repair_design -slew_margin 20 -cap_margin 10
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over {}
+  set lines 0
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    incr lines
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      utl::error FLW 42 "slew report line not understood: $line"
+    }
+    set inst [find_named_inst $block $inst_name]
+    if {$inst eq "NULL"} { utl::error FLW 43 "slew report names $inst_name, which is not in the database" }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set over [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $over {
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+    if {$driver eq ""} { utl::error FLW 44 "$name is over its slew limit and has no driver to split from" }
+    set dx [[$driver getBBox] xCenter]
+    set dy [[$driver getBBox] yCenter]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set box [$term getBBox]
+      lappend loads [list [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy)}] $term]
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach item $far {
+      set term [lindex $item 1]
+      lappend pins [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+      incr sx [[$term getBBox] xCenter]
+      incr sy [[$term getBBox] yCenter]
+    }
+    set x [expr {$sx / double([llength $far]) / $dbu}]
+    set y [expr {$sy / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_$split -net_name eco_slew_${split}_net
+    puts [format "slew: %s (%d loads) over its limit, %d loads moved behind eco_slew_%d at (%.1f, %.1f)" \
+      $name [llength $loads] [llength $far] $split $x $y]
+    incr split
+  }
+  puts "slew: $lines pins over their limit on [dict size $over] nets, $split nets split"
   report_slack "func after slew repair"
 }
 
