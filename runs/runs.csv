@@ -36,4 +36,5 @@ cagg_port-12,cagg_port,6_final after the first ECO round (second round stopped o
 cagg_port-13,cagg_port,6_final after the first ECO round (clean rebuild; second round stopped on DRT-1231; sign-off FAIL on clock slew at the lock-up latch),+43.1,0,+10.0,not read,0,3467
 cagg-21,cagg,5_1_grt global route before repair (clean rebuild; repair stopped),-442.4 (global routes before repair),-253364 (global routes before repair),-159.4 (global routes before repair),577,not run,16627 (after the tree)
 cagg-22,cagg,5_1_grt global route before repair (cagg-21 with pin-access padding; repair stopped),-658.4 (global routes before repair),-273096 (global routes before repair),-151.6 (global routes before repair),600,not run,not read
-cagg_port-14,cagg_port,6_eco_route stopped on DRT-1231 in the ECO first round (lock-up latch placed at its new driver; base route clean),not read,not read,not read,not read,0 (base route),not read
+cagg_port-14,cagg_port,6_final after both ECO rounds (lock-up latch at its new driver; ECO route in sessions of its own; second round splits a net over its slew limit; SIGNOFF PASS),+55.3,0,+11.9,not read,0,3469
+cagg-23,cagg,5_1_grt global route before repair (committed flow on the routed partition views of cagg_port-13; repair stopped),-404.3 (global routes before repair),-259237 (global routes before repair),-120.8 (global routes before repair),421,not run,16610 (after the tree)
