@@ -294,6 +294,161 @@ foreach inst [$block getInsts] {
 }
 pad_pins $gate_entries
 
+# Late leaves
+# In a dense corner the tree builder hangs many leaves on one upper net with
+# long wires, and those leaves come out late. At the top (cagg-23, slow
+# corner) the AXI corner's 30 leaves hung on two nets 55 to 78 um from their
+# drivers and ran 50 to 80 ps after the clock's mean, and one leaf there, on
+# a 300 um branch through two wire buffers, 133 ps after it. Where the level
+# sets CTS_LATE_LEAF_PS, each leaf buffer whose registers' mean runs more than
+# that after its clock's mean is tried on up to three earlier tree nets whose
+# driver stands within CTS_LATE_LEAF_REACH_UM (80 by default), and keeps the
+# net that brings its registers nearest the mean, its own net included. Only
+# the leaf buffer's input moves; buffers left without a load are removed.
+proc tree_nets {port_net} {
+  set nets {}
+  set front [list $port_net]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      if {$net ne $port_net} { lappend nets $net }
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} continue
+        foreach output [[$term getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {$pin ne "NULL" && [get_property $pin is_register_clock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc pins_mean {clock pins} {
+  set latencies [lmap pin $pins {clock_latency $clock $pin}]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+if {[info exists ::env(CTS_LATE_LEAF_PS)]} {
+  set late_ps $::env(CTS_LATE_LEAF_PS)
+  set reach [expr {[info exists ::env(CTS_LATE_LEAF_REACH_UM)] ? $::env(CTS_LATE_LEAF_REACH_UM) : 80.0}]
+  foreach {clock target} $::env(CLOCK_INSERTION_PS) {
+    set bterm [$block findBTerm [get_name [lindex [[sta::find_clock $clock] sources] 0]]]
+    set nets [tree_nets [$bterm getNet]]
+    set mean [clock_mean $clock]
+    # Each tree net's driver: location and output latency
+    set drivers {}
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set box [$driver getBBox]
+      set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      dict set drivers [$net getName] [list $net [$box xCenter] [$box yCenter] [clock_latency $clock $pin]]
+    }
+    set leaves {}
+    foreach net $nets {
+      set registers [register_clock_pins $net]
+      if {![llength $registers]} continue
+      set lag [expr {[pins_mean $clock $registers] - $mean}]
+      if {$lag <= $late_ps} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+      set input [[$driver getInst] findITerm A]
+      set own [$input getNet]
+      set input_pin [sta::find_pin [[$driver getInst] getName]/A]
+      set arrival [clock_latency $clock $input_pin]
+      set goal [expr {$arrival - $lag}]
+      set box [$input getBBox]
+      set ranked {}
+      dict for {name entry} $drivers {
+        lassign $entry other x y latency
+        if {$other eq $own || $other eq $net || $latency >= $arrival} continue
+        set span [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
+        if {$span > $reach} continue
+        lappend ranked [list [expr {abs($latency + 0.25 * $span - $goal)}] $other]
+      }
+      set tries [lmap item [lrange [lsort -real -index 0 $ranked] 0 2] {lindex $item 1}]
+      if {![llength $tries]} continue
+      lappend leaves [dict create input $input own $own tries $tries registers $registers \
+        name [[$driver getInst] getName] before $lag best [list [expr {abs($lag)}] $own $lag]]
+    }
+    puts [format "clock %s: %d leaves more than %.1f ps after the mean of %.1f ps" $clock [llength $leaves] $late_ps $mean]
+    for {set round 0} {$round < 3 && [llength $leaves]} {incr round} {
+      set tried 0
+      foreach leaf $leaves {
+        if {$round >= [llength [dict get $leaf tries]]} continue
+        set input [dict get $leaf input]
+        $input disconnect
+        $input connect [lindex [dict get $leaf tries] $round]
+        incr tried
+      }
+      if {!$tried} break
+      refresh_parasitics
+      set now_mean [clock_mean $clock]
+      set updated {}
+      foreach leaf $leaves {
+        if {$round < [llength [dict get $leaf tries]]} {
+          set lag [expr {[pins_mean $clock [dict get $leaf registers]] - $now_mean}]
+          if {abs($lag) < [lindex [dict get $leaf best] 0]} {
+            dict set leaf best [list [expr {abs($lag)}] [lindex [dict get $leaf tries] $round] $lag]
+          }
+        }
+        lappend updated $leaf
+      }
+      set leaves $updated
+    }
+    set moved 0
+    foreach leaf $leaves {
+      set input [dict get $leaf input]
+      lassign [dict get $leaf best] cost net lag
+      $input disconnect
+      $input connect $net
+      if {$net ne [dict get $leaf own]} { incr moved }
+      puts [format "clock %s: leaf %s %.1f ps after the mean, %.1f ps from %s" $clock [dict get $leaf name] \
+        [dict get $leaf before] $lag [$net getName]]
+    }
+    # Buffers of the tree that now drive nothing
+    set removed 0
+    set again 1
+    while {$again} {
+      set again 0
+      foreach net [tree_nets [$bterm getNet]] {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+    refresh_parasitics
+    puts [format "clock %s: %d of %d late leaves moved, %d buffers removed; mean %.1f ps, register spread %.1f ps at the slow corner" \
+      $clock $moved [llength $leaves] $removed [clock_mean $clock] [clock_spread $clock]]
+  }
+}
+
 # Early macro taps
 # Each macro clock pin taken off before the tree gets a buffer of its own,
 # driven from the tree net whose arrival puts the pin closest to the given

@@ -70,6 +70,11 @@ export CLOCK_INSERTION_PS = core_clk 600 $(foreach port,0 1 2 3 4 5 6 7,rx$(port
 # in SLVT reaches it 66.7 ps sooner (probe on cagg-14's tree), and taps that
 # come early are padded to their goal.
 export CTS_TRUNK_BUFFER = BUFx8_ASAP7_75t_SL
+# Leaves more than 25 ps (about one stage) after their clock's mean are tried
+# on earlier tree nets nearby (flow/post_cts.tcl). After cagg-23's tree, 54 of
+# the 959 core_clk leaves ran 30 to 133 ps late, most of them in the AXI
+# corner, and the register spread was 171.7 ps at SS.
+export CTS_LATE_LEAF_PS = 25
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/global_route.tcl
