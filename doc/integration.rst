@@ -19,9 +19,8 @@ core_clk tree. None of the later top runs (cagg-11 to cagg-17, cagg-14 being
 the whole committed flow from the floorplan) has a finished detailed route.
 Every figure below
 names its run, and a figure from any top run comes from a database that is not
-signed off. The last partition run signed off is cagg_port-11. Its rebuild on
-the present flow (cagg_port-13) passes every check but the clock slew at its
-scan lock-up latch (69.8 ps at TT against 60 ps).
+signed off. The partition signs off on the present flow: cagg_port-14 ended
+SIGNOFF PASS (commit 5b5fdf5's files), with its figures in runs/signoff.csv.
 
 The chip takes the top as its routed database gives it (DEF, netlist, SPEF
 and GDS, with the partition's layout merged into the GDS), with the SDC of each
@@ -236,9 +235,9 @@ Receive, time and register clocks of the top:
 
 The top's ``rxN_clk`` registers are the 76 flops of ``cagg_rx_stage`` and one
 scan lock-up latch, which is the latest register of each receive clock. Inside
-the partition the trees measure, from the partition pin, 286.1 / 217.8 /
-178.9 ps for ``core_clk`` and 344.4 / 263.9 / 218.1 ps for ``rx_clk`` at SS /
-TT / FF (``make report-clocks-port`` on cagg_port-11).
+the partition the trees measure, from the partition pin, 290.9 / 222.7 /
+184.0 ps for ``core_clk`` and 344.7 / 264.1 / 218.3 ps for ``rx_clk`` at SS /
+TT / FF (``make report-clocks-port`` on cagg_port-14).
 
 Port budgets
 ------------
@@ -482,7 +481,7 @@ written again (``make power-sources-top PITCH=...``, into
    * - partition, from the top's M6 straps
      - 1%
      - 0.20%
-     - cagg_port-11 sign-off
+     - cagg_port-14 sign-off
    * - sum at a partition cell
      - 3%
      - at most 0.96%
@@ -497,7 +496,7 @@ the chip's grid above M8 is not part of these figures. The analysis takes 4 mW
 for each ``fakeram_256x128``, 3 mW for the ``fakeram7_2048x39`` and each
 ``fakeram7_64x256``, and 1.5 mW for each ``fakeregfile_128x64``. The
 sign-off reports 346.6 mW for the routed top (cagg-10) and 17.7 mW for one
-partition (cagg_port-11).
+partition (cagg_port-14).
 
 Partition placement
 -------------------

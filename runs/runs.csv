@@ -38,3 +38,4 @@ cagg-21,cagg,5_1_grt global route before repair (clean rebuild; repair stopped),
 cagg-22,cagg,5_1_grt global route before repair (cagg-21 with pin-access padding; repair stopped),-658.4 (global routes before repair),-273096 (global routes before repair),-151.6 (global routes before repair),600,not run,not read
 cagg_port-14,cagg_port,6_final after both ECO rounds (lock-up latch at its new driver; ECO route in sessions of its own; second round splits a net over its slew limit; SIGNOFF PASS),+55.3,0,+11.9,not read,0,3469
 cagg-23,cagg,5_1_grt global route before repair (committed flow on the routed partition views of cagg_port-13; repair stopped),-404.3 (global routes before repair),-259237 (global routes before repair),-120.8 (global routes before repair),421,not run,16610 (after the tree)
+cagg-24,cagg,4_cts tree and its repair (cagg-23 placement; late leaves moved to earlier tree nets),-57.4 (after the tree),-9725 (after the tree),-118.4 (after the tree),not run,not run,not read

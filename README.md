@@ -13,47 +13,42 @@ hardened once and placed eight times, and the top `cagg` (559.9 x 280.8 um).
 
 The routed top of the first pass (run cagg-10, not clean; supplies and fill
 hidden). The routed partition is doc/images/cagg_port_routed.png
-(cagg_port-11), and the placed top doc/images/cagg_placed.png (cagg-21).
+(cagg_port-14), and the placed top doc/images/cagg_placed.png (cagg-23).
 
 ## Status
 
-Neither level is signed off on the present flow. The last partition to end
-SIGNOFF PASS is cagg_port-11 (fb22826), with its figures in runs/signoff.csv.
-Rebuilt from a clean folder on the present flow (cagg_port-13, 0177961), the
-partition passes every check but one, the clock slew at its scan lock-up
-latch, and every project report. The top's only routed database is the first
-pass (cagg-10), whose full sign-off run ends SIGNOFF OPEN with every open check
-in signoff/pending. The RTL is frozen at db12ce7.
+The partition signs off on the present flow: cagg_port-14 ended SIGNOFF PASS
+in all 27 checks (the files of commit 5b5fdf5), and runs/signoff.csv holds
+its figures. The top is not signed off. Its only routed database is the first
+pass (cagg-10), whose full sign-off run ends SIGNOFF OPEN with every open
+check in signoff/pending. The RTL is frozen at db12ce7.
 
-Closed: the top's size against the corrected plan, the top's levels and goals
-checks, the bench, coverage and mutant bars, the protocol models, the
-four-state reset runs, the scan shift through every chain of both levels, and
-the partition's own reports (clock windows, flat timing, hold buffers, SLVT,
-floorplan).
+Closed: the partition's full sign-off and every one of its own reports (clock
+windows, flat timing, hold buffers, SLVT, floorplan), the top's size against
+the corrected plan, the top's levels and goals checks, the bench, coverage and
+mutant bars, the protocol models, the four-state reset runs, and the scan
+shift through every chain of both levels.
 
 Open, with the best figure and what limits it:
 
-- The partition's clock slew at TT: 69.8 ps against 60 ps at the lock-up latch
-  (cagg_port-13). The tree moved the latch up a level to bring its falling edge
-  to the mean but left it at its leaf, 28 um from the new net's driver. The
-  tree now places it at that driver (5319fb2: 270.6 ps against a mean of 279.8
-  ps). The rebuild with it (cagg_port-14) stopped in its ECO route on a pin
-  without access point (DRT-1231), as the ECO's second round had in
-  cagg_port-12 and cagg_port-13, so it has no sign-off run yet.
-- The top's global route. Rebuilt from a clean folder (cagg-21), it ends with
-  577 overflow, 454 of it on M6 where the queues' read buses meet the east
-  column, and -442 ps of setup on the packer's head data before repair. That
-  run was placed on views of the placed partition, a whole insertion (about
-  275 ps) off at the partitions' edges, unlike the committed flow, and packed
-  the east column's logic against the column's west edge; a placement on the
-  routed views has yet to be judged. The tree's repair left -61.9 ps on queue 0's mark_valid,
-  whose cone from partition 0's q_valid is placed far from the queue, and
-  11,230 hold buffers, ten times cagg-14's, 88% of them on scan links. The
-  detailed route was not started on it. Pin-access padding in the east column
-  and the north strip (cagg-22) cost overflow and slack and stays off.
+- The top's global route. The committed flow on the routed partition's views
+  (cagg-23) ends its global route with 421 overflow (M6 313, M4 67, M2 37),
+  all of it at the queue band's east end (x 390 to 440 um, y 140 to 280 um),
+  and -404.3 ps of setup before repair (u_merge.beats[7]); the repair after it
+  printed no progress in 36 minutes and was stopped. 3,295 nets cross from the
+  band into the east column there, and the merge's registers, which 1,501 of
+  them reach, sit at the column's north end, in the rows that overflow.
+  Placing them lower (cagg-25) is being judged. Pin-access padding (cagg-22)
+  cost overflow and slack and stays off.
+- The top's tree. core_clk register skew at SS after the tree is 171.8 ps on
+  cagg-23 and 132.4 ps with late leaves moved to earlier nets (cagg-24,
+  7f4d252), against 100 ps; the window with the partitions and SRAMs is 139.4
+  ps. Hold after the tree's repair is -118.4 ps on scan links from the AXI
+  master's gated slices, with about 10,600 hold buffers (4.9% of cell area).
 - The top's detailed route. On cagg-14's global route with half the M5 straps
   (cagg-20) its first two iterations left 57,971 and 11,589 markers, most in
-  the east column; the flow's grid has those straps since.
+  the east column; it has not been run on the present flow, since the global
+  route still overflows.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -70,19 +65,20 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (e3a1161) |
 | drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (e3a1161) |
 | mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | top: signoff mutants in .ci/run (e3a1161); partition: signoff --only mutants (2349b74) |
-| coverage | 90% of lines and branches | top 98.4% of lines, 97.8% of branches; partition 96.7% and 95.8% | top: signoff coverage in .ci/run (2349b74); partition: cagg_port-11 sign-off |
+| coverage | 90% of lines and branches | top 98.4% of lines, 97.8% of branches; partition 96.7% and 95.8% (passes again in cagg_port-14) | top: signoff coverage in .ci/run (2349b74); partition: cagg_port-11 sign-off |
 | protocol models | no error, under 5 min each | all pass | make model (194ebe0) |
-| partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; on the present flow SIGNOFF FAIL, 27 pass, clocks fails on slew | cagg_port-11 (fb22826); cagg_port-13 (0177961) |
-| partition setup / hold | met | +43.1 ps at SS; +11.8 ps func, +10.0 ps shift at FF | make flat-timing-port on cagg_port-13 |
-| partition routing, LVS, DRC, IR | clean, 1% | clean, 0 judged markers, 0.20% | cagg_port-13 sign-off |
-| partition clock window with read clocks | 100 ps at SS | 80.0 / 70.2 / 65.4 ps at SS / TT / FF | make report-clocks-port on cagg_port-13 |
-| partition clock slew at TT | 60 ps | 69.8 ps at the moved lock-up latch | cagg_port-13 sign-off |
+| partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | cagg_port-14 (5b5fdf5) |
+| partition setup / hold | met | +55.3 ps at SS; +15.1 ps func, +11.9 ps shift at FF (sign-off: +55.3 / +11.6 ps) | make flat-timing-port on cagg_port-14 |
+| partition routing, LVS, DRC, IR | clean, 1% | clean, 0 judged markers, 0.20% | cagg_port-14 sign-off |
+| partition clock window with read clocks | 100 ps at SS | 86.9 / 76.8 / 71.9 ps at SS / TT / FF | make report-clocks-port on cagg_port-14 |
+| partition clock slew at TT | 60 ps | passes (lock-up latch at its driver) | cagg_port-14 sign-off |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
-| hold buffers | 8% (partition), 10% (top) of cell area | 5.32%; top 5.62% routed, 4.92% after the present tree | make report-hold-port on cagg_port-13; report-hold-top on cagg-10 (1975668) and on cagg-21's tree |
-| SLVT share | at most 35% | partition 5.19%; top 3.12% after the tree | make report-cells-port on cagg_port-13; report-cells-top on cagg-21's tree |
-| top setup after the tree | met | -61.9 ps at SS (u_queue0.mark_valid) | cagg-21 (0177961 flow, placed on the placed partition's views) |
-| top global route | no overflow, timing near | 577 overflow; -442.4 ps before repair | cagg-21 (same placement) |
+| hold buffers | 8% (partition), 10% (top) of cell area | 5.37%; top 5.62% routed, 4.85% after the present tree | make report-hold-port on cagg_port-14; report-hold-top on cagg-10 (1975668) and on cagg-23's tree |
+| SLVT share | at most 35% | partition 5.31%; top 3.08% after the tree | make report-cells-port on cagg_port-14; report-cells-top on cagg-23's tree |
+| top setup after the tree | met | -58.9 ps at SS (an AXI clock gate's enable); -57.4 ps with late leaves moved | cagg-23 (0bd0ddd); cagg-24 (7f4d252) |
+| top core_clk skew after the tree | 100 ps at SS | 171.8 ps; 132.4 ps with late leaves moved | make report-clocks-top on the tree of cagg-23; of cagg-24 |
+| top global route | no overflow, timing near | 421 overflow; -404.3 ps before repair | cagg-23 (0bd0ddd, routed partition views) |
 | top detailed route | clean | 70,583 markers after iteration 0, 17,058 after iteration 1; with half the M5 straps 57,971 and 11,589 | cagg-18 (cagg-14's global route); cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-11, scan-shift-top-routed on cagg-10 |
@@ -160,15 +156,16 @@ partition's sign-off and reports, and the top's sign-off beside its reports
 (PORT_CORES and TOP_CORES split the machine; each step's log and time go to
 build/signoff/full/steps). It has not run from a clean checkout in one go.
 Measured from a clean folder on the present flow, the partition took 1 hour
-6 minutes to its GDS on 8 threads and its ECO 47 minutes (cagg_port-13), and
-its sign-off about 35 minutes on 4 jobs. The top took 3 minutes to synthesize,
-18 minutes to floorplan (13.6 of them in the region hook, which now takes
-under a minute), 45 minutes to place, 69 minutes for its tree beside other
-runs and 43 minutes to a global route, whose repair had not ended after 25
-minutes (cagg-21). Two iterations of its detailed route took 2 hours 17
-minutes on 11 threads (cagg-20; a full route is estimated at 4 to 5 hours),
-and its sign-off 1 hour 51 minutes on 12 threads (cagg-10). The top's
-detailed route needs the machine's memory to itself (about 30 GB).
+6 minutes to its GDS on 8 threads (cagg_port-13); its ECO's first round took
+85 minutes and its second 34 minutes on 6 threads, since each detailed route
+reroutes every net, and its sign-off 24 minutes on 6 jobs (cagg_port-14). The
+top took 4 minutes to synthesize, 5 minutes to floorplan, 48 minutes to
+place, 60 minutes for its tree and 42 minutes to a global route on 8 threads
+beside other runs, whose repair had not ended after 36 minutes (cagg-23). Two
+iterations of its detailed route took 2 hours 17 minutes on 11 threads
+(cagg-20; a full route is estimated at 4 to 5 hours), and its sign-off 1
+hour 51 minutes on 12 threads (cagg-10). The top's detailed route needs the
+machine's memory to itself (about 30 GB).
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
