@@ -550,7 +550,12 @@ the routing tracks.
   (66.5 um, and a 12 um pin channel between them) low against the east edge, next to
   the AXI pins, and the AXI register bank at the south-east corner. Against
   the column's west edge instead, they left the packer's logic no room
-  between the merge and their pins (run cagg-09).
+  between the merge and their pins (run cagg-09). The merge's registers
+  stand in the column's west two thirds between y = 100 and 205 um
+  (TOP_MERGE_ROWS). Left free at the column's north end, they drew the
+  merge's inputs from the queue band into the rows above y = 160 um, which
+  overflowed, while M6 over partition 7 lower down had room (runs cagg-23
+  and cagg-25).
 * The north strip holds ``cagg_regs`` and ``cagg_time_base`` next to their
   pins. The time and register buses run south to each partition's west edge
   over the queue band on M6 and M7 and drop down the channels.

@@ -43,6 +43,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The merge's registers in a region of their own, between these heights (um),
+# across the column's west and middle thirds (flow/cagg/regions.tcl). A
+# global route on the placement (make grt-probe-top) left 1,471 overflow
+# with the merge at the column's north end (cagg-23) and 707 with it here
+# (cagg-25), for 5% more wire; placement timing -26.2 ps at 2 endpoints
+# against +0.0 ps.
+export TOP_MERGE_ROWS = 100 205
 
 # The AXI register bank crowds its pins, and the detailed placer's stock reach
 # of 500 sites and 100 rows left four of its flops unplaced (DPL-0036).

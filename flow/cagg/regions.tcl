@@ -130,11 +130,38 @@ while {[llength $front]} {
   array set label [array get reached]
 }
 
+# TOP_MERGE_ROWS (y0 y1, um) gives the merge's named registers a region of
+# their own across the column's west and middle thirds, between those heights.
+# Left free, they sit at the column's north end (cagg-23: 2,560 of 2,783
+# above y = 200 um), where the merge's inputs from the queue band arrive in
+# the rows that the global route overflows (x 400 to 430 um, y 160 to 280
+# um), while M6 over partition 7 lower down has room. Unset, the merge stays
+# in the column's region.
+set merge_group ""
+if {[info exists ::env(TOP_MERGE_ROWS)] && $::env(TOP_MERGE_ROWS) ne ""} {
+  lassign $::env(TOP_MERGE_ROWS) merge_y0 merge_y1
+  set merge_x1 [expr {$west + round(2 * ([$core xMax] - $west) / 3)}]
+  set merge_region [odb::dbRegion_create $block merge_rows]
+  $merge_region setRegionType INCLUSIVE
+  foreach box [free_boxes $west [expr {round($merge_y0 * $dbu)}] $merge_x1 [expr {round($merge_y1 * $dbu)}] $blocked] {
+    odb::dbBox_create $merge_region {*}$box
+  }
+  set merge_group [odb::dbGroup_create $merge_region merge_rows]
+}
+
 set members 0
+set merge_members 0
 foreach {inst side} [array get label] {
-  if {$side == 1} {
+  if {$side != 1} continue
+  if {$merge_group ne "" && [regexp {^u_merge\.} [$inst getName]] && [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    $merge_group addInst $inst
+    incr merge_members
+  } else {
     $group addInst $inst
     incr members
   }
 }
 utl::report "Region east_column: $members cells of the merge, duplicate check, packer and AXI master"
+if {$merge_group ne ""} {
+  utl::report "Region merge_rows: $merge_members registers of the merge, y $merge_y0 to $merge_y1 um"
+}

@@ -81,7 +81,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | top global route | no overflow, timing near | 421 overflow; -404.3 ps before repair | cagg-23 (0bd0ddd, routed partition views) |
 | top detailed route | clean | 70,583 markers after iteration 0, 17,058 after iteration 1; with half the M5 straps 57,971 and 11,589 | cagg-18 (cagg-14's global route); cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
-| scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-11, scan-shift-top-routed on cagg-10 |
+| scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-14, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
 
 ## Documents
