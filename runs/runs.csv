@@ -40,3 +40,4 @@ cagg_port-14,cagg_port,6_final after both ECO rounds (lock-up latch at its new d
 cagg-23,cagg,5_1_grt global route before repair (committed flow on the routed partition views of cagg_port-13; repair stopped),-404.3 (global routes before repair),-259237 (global routes before repair),-120.8 (global routes before repair),421,not run,16610 (after the tree)
 cagg-24,cagg,4_cts tree and its repair (cagg-23 placement; late leaves moved to earlier tree nets),-57.4 (after the tree),-9725 (after the tree),-118.4 (after the tree),not run,not run,not read
 cagg-25,cagg,global route probe on the placement with five extra rounds (merge registers between y 100 and 205 um; cagg-23 probed the same way: 1471),-26.2 (placement),-34 (placement),not read,707,not run,not read
+cagg-26,cagg,4_cts tree hook only (cagg-23 placement; late leaves in two passes without clock-gate nets; not kept: register spread 133.9 ps against 132.4 ps),not read,not read,not read,not run,not run,not read

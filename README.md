@@ -37,14 +37,20 @@ Open, with the best figure and what limits it:
   and -404.3 ps of setup before repair (u_merge.beats[7]); the repair after it
   printed no progress in 36 minutes and was stopped. 3,295 nets cross from the
   band into the east column there, and the merge's registers, which 1,501 of
-  them reach, sit at the column's north end, in the rows that overflow.
-  Placing them lower (cagg-25) is being judged. Pin-access padding (cagg-22)
-  cost overflow and slack and stays off.
+  them reach, sat at the column's north end, in the rows that overflow. With
+  them in rows between y = 100 and 205 um (cagg-25, dc5c60e), a global route
+  on the placement leaves 707 overflow against 1,471 on cagg-23's placement,
+  still at x 400 to 440 um; the tree and the global route after it have not
+  run on that placement. Pin-access padding (cagg-22) cost overflow and slack
+  and stays off.
 - The top's tree. core_clk register skew at SS after the tree is 171.8 ps on
   cagg-23 and 132.4 ps with late leaves moved to earlier nets (cagg-24,
   7f4d252), against 100 ps; the window with the partitions and SRAMs is 139.4
-  ps. Hold after the tree's repair is -118.4 ps on scan links from the AXI
-  master's gated slices, with about 10,600 hold buffers (4.9% of cell area).
+  ps. A second pass without clock-gate nets (cagg-26) left 133.9 ps and was
+  not kept: the AXI corner's leaves need a shorter path from the root, not
+  another parent at the same depth. Hold after the tree's repair is -118.4 ps
+  on scan links from the AXI master's gated slices, with about 10,600 hold
+  buffers (4.9% of cell area).
 - The top's detailed route. On cagg-14's global route with half the M5 straps
   (cagg-20) its first two iterations left 57,971 and 11,589 markers, most in
   the east column; it has not been run on the present flow, since the global
@@ -79,6 +85,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | top setup after the tree | met | -58.9 ps at SS (an AXI clock gate's enable); -57.4 ps with late leaves moved | cagg-23 (0bd0ddd); cagg-24 (7f4d252) |
 | top core_clk skew after the tree | 100 ps at SS | 171.8 ps; 132.4 ps with late leaves moved | make report-clocks-top on the tree of cagg-23; of cagg-24 |
 | top global route | no overflow, timing near | 421 overflow; -404.3 ps before repair | cagg-23 (0bd0ddd, routed partition views) |
+| top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 70,583 markers after iteration 0, 17,058 after iteration 1; with half the M5 straps 57,971 and 11,589 | cagg-18 (cagg-14's global route); cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-14, scan-shift-top-routed on cagg-10 |
