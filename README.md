@@ -125,10 +125,9 @@ lock, design, bench, mutant and coverage checks of the sign-off, the flow of
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, and the failing cases of the project's own
-checks (each must be seen to fail). A run from a clean checkout of e3a1161
-with an empty HOME passed its 13 steps in 38 minutes (3 threads, beside the
-partition's flow); the commits after it change only documents, run records
-and the pending list.
+checks (each must be seen to fail). A run from a clean checkout of dc5c60e
+with an empty HOME passed its 13 steps in 49 minutes (3 threads, beside two
+top runs); the commits after it change only documents and run records.
 
 | target | what it does |
 |---|---|
