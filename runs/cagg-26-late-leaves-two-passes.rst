@@ -17,6 +17,8 @@ ahead of the mean get delay stages. 6 threads beside other runs.
      mean 597.8 ps, register spread 132.4 ps at the slow corner
    after the taps and lock-up latches: mean insertion 608.2 ps, register spread 133.9 ps
      (cagg-24: 607.6 ps, 132.4 ps)
+   setup repair after the tree: -58.1 ps at u_axi.g_wdata[3].u_gate.u_icg/ENA, 507 endpoints
+     (cagg-24: -57.4 ps, 488); the hold repair had not ended when this record was written
 
    lag behind the mean of the 133 leaves tried, after their pass (ps):
      min -17.2, tenth percentile -4.5, median 12.5, ninetieth percentile 52.3, max 71.4
