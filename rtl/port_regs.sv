@@ -54,6 +54,7 @@ module port_regs #(
   localparam logic [5:0]  OFFSET_MAXIMUM = 6'd56;
 
   logic        request_synced;
+  logic        pending;
   logic        access;
   logic        write_access;
   logic [31:0] read_value;
@@ -78,7 +79,8 @@ module port_regs #(
     .q   (request_synced)
   );
 
-  assign access = rst_n && (request_synced != cfg_ack);
+  assign pending = request_synced != cfg_ack;
+  assign access = rst_n && pending;
   assign write_access = access && cfg_write;
   assign rule_bank = cfg_addr[7:3] - RULE_BANK_FIRST;
   assign rule_address = (cfg_addr[7:3] >= RULE_BANK_FIRST) && (cfg_addr[7:3] < RULE_BANK_FIRST + 5'(RULES));
@@ -97,17 +99,23 @@ module port_regs #(
     end
   end
 
-  // The acknowledge follows the synchronized request during reset, so that a
-  // reset neither creates nor replays an access.
+  // acknowledge and read data
+  // The register port sees our reset only well after we do, so a reset must
+  // not change read data that has been acknowledged. A request that is
+  // pending during reset is acknowledged without effect, and a read then
+  // returns the registers as they stand, which is their reset value (or their
+  // old value at the first edge of the reset).
   always_ff @(posedge rx_clk) begin
     if (!rst_n) begin
-      cfg_ack   <= request_synced;
-      cfg_rdata <= '0;
+      cfg_ack <= request_synced;
     end else if (access) begin
       cfg_ack <= !cfg_ack;
-      if (!cfg_write) begin
-        cfg_rdata <= read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (pending && !cfg_write) begin
+      cfg_rdata <= read_value;
     end
   end
 
