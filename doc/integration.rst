@@ -408,8 +408,8 @@ synchronizer) stay out of the chains.
    * - 0 to 31
      - partition, 4 a copy
      - 1,005 or 1,006
-     - one in each partition's first chain, where it passes from ``rx_clk``
-       to the ``core_clk`` read side
+     - one in each partition's first chain, where it passes from the
+       ``core_clk`` read side to ``rx_clk``
    * - 32 to 46
      - top
      - 1,241
@@ -580,9 +580,15 @@ its software must live with them:
 - Frames of 65 to 69 bytes at line rate on all eight ports need up to 0.4%
   more than the read path gives. After about 0.5 ms of such traffic some
   frames are dropped and counted (section Throughput).
-- A frame longer than about 8 KB on one port, while the other seven run
-  64-byte frames at line rate, causes drops on the other ports, which are
-  counted there (section Ordering).
+- A frame that stays open for more than about 2.56 us (8,000 bytes at line
+  rate) on one port, while the other seven run 64-byte frames at line rate,
+  causes drops on the other ports, which are counted there. Pauses inside a
+  frame count as open time (section Ordering).
+- With line rate on every port and frames of several KB on several ports, some
+  frames can be dropped and counted (section Ordering).
+- Frames under 48 bytes that arrive more often than once every 10.5 receive
+  cycles can come faster than the port FIFO is written, and are then dropped
+  and counted (section Receive stream).
 - A frame that starts within 8 receive cycles after its clock restarts carries
   the stamp from before the stop and comes out late (section Time input).
 - Records left in a port's FIFO when the port enters reset can come out late

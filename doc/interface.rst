@@ -102,12 +102,15 @@ rxN_rst_n       50 ns      Clears port N's receive, rule and CRC state, its regi
 core_rst_n      50 ns      Clears every ``core_clk`` register: the queues, the merge, the
                            duplicate check, the block packer, the AXI master, the top registers
                            and counters, and both pointers of every port FIFO, so every frame
-                           not yet written to host memory is lost. The duplicate table is swept
-                           clear after the release (2,048 core cycles). Port registers and
+                           not yet written to host memory is lost. A frame not yet committed to
+                           its port FIFO when the reset falls, or received during it, is lost and
+                           counted in ``FRAMES`` (and ``ERRORS``) only. The duplicate table is
+                           swept clear after the release (2,048 core cycles). Port registers and
                            counters are kept. ``core_rst_n`` must be asserted together with the
                            AXI reset of the bridge, because a burst in flight is abandoned.
 cfg_rst_n       80 ns      Clears the register port. An access in progress is abandoned without
-                           ``reg_ack``. Core and port registers keep their values.
+                           ``reg_ack``, and may or may not have taken effect. Core and port
+                           registers keep their values.
 =============== ========== ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -178,10 +181,21 @@ inside a frame
 wire length reaching 16,384 bytes         the frame is aborted at that beat; later beats up to its
                                           end are ignored
 frame that finds no room in the FIFO      dropped whole, counted in ``DROPPED``
+frame that starts before the port has     dropped whole, counted in ``DROPPED``
+written the FIFO words of the frames
+before it (one word a cycle,
+3 + 2 x ceil(captured length / 32) a
+frame)
 ========================================= ==============================================================
 
-An aborted frame is dropped whole and counted in ``ABORTED``. It never
-delays the other ports for longer than the gap that detects it (about 164 ns).
+Only frames under 48 bytes can come faster than the FIFO is written, and only
+when they arrive more often than once every 10.5 receive cycles, the rate of
+64-byte frames at line rate. For example, 1-byte frames every 4 cycles lose
+some frames while the FIFO is empty.
+
+An aborted frame is dropped whole and counted in ``ABORTED``, and also in
+``DROPPED`` if it had already been dropped for room. It never delays the other
+ports for longer than the gap that detects it (about 164 ns).
 
 Capture
 -------
@@ -205,8 +219,8 @@ processed as follows:
 5. The captured length is ``min(length, SNAP)``. A captured frame is counted in
    ``CAPTURED`` and written to the port FIFO.
 
-A port that is disabled ignores frames but keeps sending idle markers, so it
-never holds the other ports back.
+A port that is disabled does not capture frames but keeps sending idle markers,
+so it never holds the other ports back.
 
 Ordering
 --------
@@ -238,10 +252,16 @@ When a port enters reset its watermark is advanced as for an idle port, so
 records of that port still in its FIFO may come out afterwards with the late
 flag.
 
-Frames of up to about 8 KB on one port are carried without loss while the
-other seven ports run 64-byte frames at line rate. A longer frame holds every
-watermark at its stamp long enough to fill the other ports' queues, and the
-frames that then find no FIFO room are counted in their ports' ``DROPPED``.
+A frame that stays open for up to about 2.56 us (8,000 bytes at line rate) on
+one port is carried without loss while the other seven ports run 64-byte frames
+at line rate. A frame that stays open longer, because it is longer or pauses
+inside, holds every watermark at its stamp long enough to fill the other ports'
+queues, and the frames that then find no FIFO room are counted in their ports'
+``DROPPED``.
+
+With line rate on every port and frames of several KB on several ports, the
+backlogs that their stamps hold drain only at the read path's spare rate, and
+some frames can be dropped and counted in ``DROPPED``.
 
 Duplicate check
 ---------------
@@ -252,7 +272,9 @@ timestamp bits 24:8 (units of 1.024 us). A frame is a duplicate when its entry
 is valid, the tag matches and its timestamp bits 24:8 less the entry's, modulo
 2^17, is less than ``DUP_WINDOW``. A frame that is not a duplicate writes its
 tag and time into the entry. A duplicate leaves the entry as it is, so a run of
-copies ages from the first. ``DUP_WINDOW`` of 0 turns the check off.
+copies ages from the first. ``DUP_WINDOW`` of 0 turns the check off. Frames
+still write their entries then, and the clearing removes each entry that it
+visits.
 
 Back-to-back frames that share an index are checked exactly as if each had
 finished before the next began. Between frames, entries older than the window
@@ -284,8 +306,8 @@ Record header:
 ========= ======================================================
 bits      field
 ========= ======================================================
-63:0      timestamp (ticks); 0 in a pad record
-77:64     wire length in bytes; 0 in a pad record
+63:0      timestamp (ticks)
+77:64     wire length in bytes
 88:78     captured length in bytes (bytes that follow the header)
 91:89     port
 103:92    rule matches, bit ``92 + i`` for rule ``i``
@@ -296,6 +318,9 @@ bits      field
 119:108   0
 127:120   record type: 1 for a frame, 2 for a pad record
 ========= ======================================================
+
+In a pad record every field other than the captured length and the record
+type is 0, and so is its body.
 
 The next record starts ``16 + 16 * ceil(captured length / 16)`` bytes after the
 header, for both types. If no record is added to a partly filled block for
@@ -334,9 +359,11 @@ case                                              outcome
 ================================================= =============================================
 target out of reset and its clock running         completes, typically within 12 ``cfg_clk``
                                                   cycles
-target in reset (core reset, or the port in       ``reg_err`` with no effect
-reset as defined under Resets), or it enters
-reset before the access completes
+target in reset (core reset, or the port in       waits up to 6 ``cfg_clk`` cycles and is
+reset as defined under Resets) when the access    carried out if the reset has ended
+starts                                            meanwhile; otherwise ``reg_err`` with no
+                                                  effect
+target enters reset before the access completes   ``reg_err`` with no effect
 no acknowledge within 256 ``cfg_clk`` cycles      ``reg_err``; the port (or the core) is marked
 (stopped clock)                                   stale. The access may still take effect when
                                                   the clock returns.
@@ -345,6 +372,12 @@ access to a stale target                          ``reg_err`` at once, with no e
                                                   arrives or the target is seen in reset.
 address not listed below                          completes; reads 0, writes have no effect
 ================================================= =============================================
+
+The register port sees a core reset 2 to 3 ``cfg_clk`` cycles after either
+edge of ``core_rst_n``. It sees port N enter reset 2 to 3 ``core_clk`` cycles
+and then 2 to 3 ``cfg_clk`` cycles after ``rxN_rst_n`` falls (33 ns at most),
+and leave it 4 to 5 ``rxN_clk`` cycles, 2 to 3 ``core_clk`` cycles and 2 to 3
+``cfg_clk`` cycles after ``rxN_rst_n`` rises (46 ns at most).
 
 An access in the first cycle after a target's reset ends either completes or
 ends with ``reg_err``. With ``reg_err`` it had no effect, so the requester can
@@ -365,7 +398,8 @@ address name           type reset         function
                                           bits 23:16 PORT_ALIVE (RO, no ``IDLE_TIMEOUT``
                                           has passed without a heartbeat since
                                           the last one or the core reset); bits 31:24 PORT_IN_RESET (RO)
-0x000C  IDLE_TIMEOUT   RW   1172          bits 11:0, core cycles (1 us); a write is clamped
+0x000C  IDLE_TIMEOUT   RW   1172          bits 11:0, core cycles (1 us); bits above the
+                                          field are ignored, then the field is clamped
                                           to 586 to 2930 (0.5 to 2.5 us)
 0x0010  DUP_WINDOW     RW   10            bits 15:0, units of 1.024 us; 0 turns the check off
 0x0014  FLUSH_TIMEOUT  RW   1172          bits 15:0, core cycles before a part block is padded
@@ -393,17 +427,22 @@ offset                    name          type reset    function
 ========================= ============= ==== ======== ===========================================
 0x000                     CTRL          RW   1        bit 0 ENABLE; bit 1 FILTER: capture only
                                                       frames that match an enabled rule
-0x004                     SNAP          RW   1920     bits 10:0, snap length in bytes; a write is
+0x004                     SNAP          RW   1920     bits 10:0, snap length in bytes; bits above
+                                                      the field are ignored, then the field is
                                                       clamped to 64 to 1920
 0x008                     RULE_ENABLE   RW   0        one bit for each rule
 0x00C                     RULE_COUNT    RO   4        number of rules built
-0x010                     FRAMES        RO   0        frames started while out of reset
+0x010                     FRAMES        RO   0        frames started while out of reset, also
+                                                      while the port is disabled
 0x014                     CAPTURED      RO   0        frames written to the FIFO
 0x018                     FILTERED      RO   0        frames left out by the filter
-0x01C                     DROPPED       RO   0        frames that found no FIFO room
-0x020                     ERRORS        RO   0        frames with the error flag, and stray beats
+0x01C                     DROPPED       RO   0        frames that found no FIFO room or came
+                                                      faster than the FIFO is written
+0x020                     ERRORS        RO   0        frames ending with ``rxN_err``, whatever
+                                                      their outcome, and stray beats
 0x024                     ABORTED       RO   0        frames aborted
-0x100 + 0x20 * i          RULE_OFFSET   RW   0        bits 5:0, byte offset, clamped to 56
+0x100 + 0x20 * i          RULE_OFFSET   RW   0        bits 5:0, byte offset; bits above the field
+                                                      are ignored, then the field is clamped to 56
 0x104 + 0x20 * i          RULE_VALUE    RW   0        bits 31:0 of the value
 0x108 + 0x20 * i          RULE_VALUE_HI RW   0        bits 63:32 of the value
 0x10C + 0x20 * i          RULE_MASK     RW   0        bits 31:0 of the mask
@@ -440,6 +479,8 @@ a frame's first beat within 8 cycles after ``rxN_rst_n`` rises       the frame i
                                                                      carry the late flag.
 a receive reset in the cycle that a port counter counts              the counter reads 0 after the reset, so the count is
                                                                      lost
+a frame that the filter leaves out and that finds no FIFO room       counted in ``FILTERED`` or ``DROPPED``; the order is
+                                                                     free
 two ports hold frames with equal timestamps                          the lower port is released first
 a frame arrives older than the last released one                     released next by key order, with the late flag
 a heartbeat in the cycle that ``IDLE_TIMEOUT`` runs out              the port stays alive and its watermark is not advanced

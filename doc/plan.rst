@@ -196,8 +196,8 @@ Every chain stays under 1,500 flops, which bounds a pattern load to 15 us at
 The top's first synthesis gave about 19,500 flops, so it takes 16 chains of
 about 1,250.
 Chains are stitched by location inside one clock tree where possible. Where a
-chain passes from one tree to another (for example from ``rx_clk`` to the
-``core_clk`` read side inside a partition), a lock-up latch gives the next flop
+chain passes from one tree to another (for example from the ``core_clk`` read
+side to ``rx_clk`` inside a partition), a lock-up latch gives the next flop
 half a shift period of hold. The synchronizer and reset synchronizer flops stay
 out of the chains. Scan ports stand in the RTL with ``scan_out`` tied to 0, and
 the chains are inserted after synthesis.
@@ -293,10 +293,10 @@ worst case  step
 The next frame needs its 7th word (start marker, two descriptor words and its
 4th data word) 2.5 + 8 = 10.5 cycles after the end, so 6 spare words are enough.
 After that the read side frees three words per ``rx_clk`` cycle against half a
-word written. The snap length must be a multiple of 32 bytes. At 1,952 bytes
-the record is 124 words, and the next frame needs its 5th word after 2.5 + 4 =
-6.5 cycles, before the first is freed. So 1,920 bytes (122 of 128 words) is the
-largest snap length.
+word written. At 1,952 bytes, the next multiple of 32, the record is 124
+words, and the next frame needs its 5th word after 2.5 + 4 = 6.5 cycles, before
+the first is freed. So the largest snap length is 1,920 bytes (122 of 128
+words).
 
 A frame is aborted after 64 ``rx_clk`` cycles without a valid beat (164 ns) or
 when its wire length reaches 16,384 bytes (2,048 beats, 5.24 us). While a frame
@@ -356,18 +356,22 @@ cycles and 4 ``core_clk`` cycles (44.4 ns), and with the stamp's 14.3 ns of age
 that is 58.7 ns. So a frame that starts as the clock returns finds its watermark
 still below its stamp.
 
-While one port receives a frame of L bytes, its start marker holds every
-watermark at the frame's stamp until the record reaches the merge. The other
-seven ports keep arriving at line rate, so each must hold the 64-byte traffic
-of L / 3.125 ns (25 Gb/s is 3.125 bytes a ns), plus the record's own latency.
-With 2.85 us of room and about 64 ns of latency (the guard), L can reach
-(2,849 - 64) ns x 3.125 bytes/ns = 8,700 bytes, about 8.7 KB. A strict count
-lowers this. The stalled FIFOs hold only 2.77 us, and the long record's latency
-is about 130 ns (the stamp's age of 14 ns, 9 ns for the commit and crossing,
-104 ns to move 122 FIFO words into the queue at one a core cycle, and 5 ns for
-the key). That gives (2,769 - 130) x 3.125 = 8,250 bytes, about 8.2 KB. Frames
-up to 8 KB are therefore carried without loss, and a longer frame causes drops
-on the other ports, which are counted there.
+While one port receives a frame, its start marker holds every watermark at
+the frame's stamp until the record reaches the merge. The other seven ports
+keep arriving at line rate, so each must hold the 64-byte traffic of the time
+that the frame stays open, plus the record's own latency. With 2.85 us of room
+and about 64 ns of latency (the guard), the frame may stay open for 2,785 ns,
+or (2,849 - 64) ns x 3.125 bytes/ns = 8,700 bytes at line rate (25 Gb/s is
+3.125 bytes a ns). A strict count lowers this. The stalled FIFOs hold only
+2.77 us, and the long record's latency is about 130 ns (the stamp's age of
+14 ns, 9 ns for the commit and crossing, 104 ns to move 122 FIFO words into the
+queue at one a core cycle, and 5 ns for the key). The record then takes the
+read bus for 61 core cycles (52 ns), in which the merge releases nothing else.
+That gives (2,769 - 182) x 3.125 = 8,080 bytes. A frame that stays open for up
+to about 2.56 us (8,000 bytes at line rate) is therefore carried without loss.
+What limits it is the time that it stays open, so pauses inside a frame lower
+the length that is carried. A frame that stays open longer causes drops on the
+other ports, which are counted there.
 
 Release loop
 ------------
@@ -584,6 +588,12 @@ north    ``q_data[127:0]``, ``q_valid``, ``q_ready``, ``port_alive``,           
 west     ``time_gray[63:0]``, the register handshake (75), ``scan_en``,           148
          ``scan_in[3:0]``, ``scan_out[3:0]``
 ======== ======================================================================== ======
+
+``q_data`` is taken at a ``core_clk`` edge where ``q_valid`` and ``q_ready`` are
+both high. ``cfg_req`` and ``cfg_ack`` are a toggle pair, with ``cfg_write``,
+``cfg_addr`` (byte offset / 4) and ``cfg_wdata`` held while the toggles differ,
+and ``cfg_rdata`` valid from the acknowledge of a read. ``port_alive`` is the
+heartbeat toggle in ``core_clk``.
 
 The partition outline is sized for 55% utilization. At an assumed average of
 0.115 um² a cell (flops are 0.29 to 0.36 um², simple gates 0.06 to 0.13 um²),
