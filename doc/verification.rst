@@ -175,7 +175,7 @@ its watchdog of simulated time expires.
                               held and abandoned; a frame and two copies around the
                               table sweep after a core reset (none flagged); all
                               resets together at 80 ns; four random reset mixes
-   ``+test=registers``        reset values, read and write, clamps, W1C (also while    49    2.5
+   ``+test=registers``        reset values, read and write, clamps, W1C (also while    80    2.6
                               time is stopped, when the sticky bit stays set),
                               read-only and unlisted addresses, ``RULE_VALUE`` of
                               every rule of every port read back after later accesses
@@ -183,9 +183,13 @@ its watchdog of simulated time expires.
                               back-to-back and held requests, reads of each port's own
                               ``RULE_VALUE`` after different numbers of accesses to
                               the other ports (some while the port's clock pauses for
-                              200 ns), a port in reset, timeout, stale and late
-                              acknowledge, no replay after a receive reset, top
-                              registers in and after a core reset
+                              200 ns), a port in reset, reads of port 2's ``SNAP`` and
+                              port 6's ``CTRL`` with the port's receive reset (50 to
+                              70 ns) falling 0 to 80 ns after ``reg_req`` rises, in
+                              1 ns steps (each read gives the value from before the
+                              reset, the reset value or ``reg_err``), timeout, stale
+                              and late acknowledge, no replay after a receive reset,
+                              top registers in and after a core reset
    ``+test=clocks``           1,200-byte frames on ports 1 to 7, started in port order 41    2.0
                               before a carry into bit 28 and ended after it, port 0
                               idle; detuned receive clocks, a receive clock stopped in

@@ -507,6 +507,7 @@ package cagg_tb_tests;
           rx_clock_run[6] = 0;
         end
         "reset_core": budget_ns = 100000.0;
+        "registers": budget_ns = 120000.0;
         default: budget_ns = 70000.0;
       endcase
     endtask
@@ -1635,6 +1636,10 @@ package cagg_tb_tests;
       expect_config(port_address(2, OFFSET_SNAP));
       expect_register(ADDR_STATUS, 0, 32'hFF00_0000);
 
+      // reads that meet a receive reset, the reset swept over the access
+      reads_meeting_reset(2, OFFSET_SNAP, '{1222, 700});
+      reads_meeting_reset(6, OFFSET_CTRL, '{3, 2});
+
       // a stopped receive clock: timeout, stale, and the late acknowledge
       write_register(rule_address(3, 2, RULE_VALUE), 32'h3333_0002);
       write_register(rule_address(4, 1, RULE_VALUE), 32'h4444_0001);
@@ -1705,6 +1710,80 @@ package cagg_tb_tests;
       expect_config(rule_address(4, 2, RULE_VALUE));
       expect_config(port_address(1, OFFSET_SNAP));
       note($sformatf("the longest register access took %0d cfg_clk cycles", longest_access));
+    endtask
+
+    // A write to a port that has just left its reset may end with reg_err, which means
+    // that it had no effect, so it is tried again.
+    task automatic write_after_reset(bit [15:0] address, bit [31:0] value);
+      bit [31:0] rdata;
+      bit error;
+      int cycles;
+      for (int tries = 0; tries < 20; tries++) begin
+        reg_access(1, address, value, rdata, error, cycles);
+        if (!error) begin
+          scoreboard.register_written(address, value);
+          return;
+        end
+      end
+      mismatch($sformatf("write of %h to register %h still ended with reg_err after 20 tries following a receive reset",
+                         value, address));
+    endtask
+
+    // Reads of a port register while the port's receive reset falls 0 to 80 ns after
+    // reg_req rises, one read for each nanosecond, so that the reset meets every cycle of
+    // the access. A read must give the value from before the reset or the reset value, or
+    // end with reg_err. The value written before each read alternates between two values
+    // other than 0 and the reset value, so that cleared read data, or data left over from
+    // the read before, would show.
+    task automatic reads_meeting_reset(int port, bit [15:0] offset, bit [31:0] values[2]);
+      cagg_port_config fresh = new();
+      bit [15:0] address = port_address(port, offset);
+      bit [31:0] reset_value;
+      bit [31:0] previous;
+      bit [31:0] data;
+      bit error;
+      int cycles;
+      int longest = 0;
+      int kept = 0;
+      int cleared = 0;
+      int failed = 0;
+
+      void'(fresh.read(offset, reset_value));
+      for (int delay = 0; delay <= 80; delay++) begin
+        write_after_reset(address, values[delay % 2]);
+        void'(scoreboard.port_config[port].read(offset, previous));
+        @(cfg_rise);
+        #1;
+        fork
+          reg_access(0, address, 0, data, error, cycles);
+          begin
+            // reg_req rises at the next falling edge
+            @(cfg_fall);
+            #(delay);
+            rx_reset_n[port] = 0;
+            scoreboard.rx_reset(port, $realtime);
+            #(50 + 13 * delay % 21);
+            rx_reset_n[port] = 1;
+          end
+        join
+        if (cycles > longest)
+          longest = cycles;
+        if (error) begin
+          failed++;
+          if (data != 0)
+            mismatch($sformatf("read of %h (port %0d) with rx%0d_rst_n falling %0d ns after reg_req rose ended with reg_err and reg_rdata %h",
+                               address, port, port, delay, data));
+        end else if (data == previous)
+          kept++;
+        else if (data == reset_value)
+          cleared++;
+        else
+          mismatch($sformatf("read of %h (port %0d) with rx%0d_rst_n falling %0d ns after reg_req rose gave %0d (%h), expected %0d from before the reset, the reset value %0d, or reg_err",
+                             address, port, port, delay, data, data, previous, reset_value));
+      end
+      write_after_reset(address, reset_value);
+      note($sformatf("reads of %h meeting a receive reset: %0d gave the value from before it, %0d the reset value, %0d reg_err (longest %0d cfg_clk cycles)",
+                     address, kept, cleared, failed, longest));
     endtask
 
     // Every read of a port must return that port's own data, whatever the accesses to
