@@ -380,7 +380,9 @@ framing run had caught only by chance before.
 
 The figures come from ``signoff run signoff/cagg.toml --only
 lock,design,bench,mutants`` and the same for ``signoff/cagg_port.toml``, on the
-RTL of commit fd64bf2, with the bench before and after these cases.
+RTL of commit fd64bf2, with the bench before and after these cases. On the
+RTL and bench of commit 8ba43be the top catches 26 of 30 and 19 of 20, with the
+survivors listed below.
 
 The survivors that remain cannot be caught by a test at the ports, for these
 reasons.
@@ -435,16 +437,6 @@ reasons.
        still above it, by about the 16-tick guard at most. A watermark that is
        too low delays the other ports' releases by up to 64 ns and changes no
        record, order or flag. The specification gives no release latency.
-   * - top
-     - survivor 102: rtl/port_regs.sv:106: u_port5.u_regs.access inverted as the
-       condition of 'end else if (access) begin', in the logic of
-       u_port5.u_regs.cfg_rdata
-     - Port 5 then loads its read data in every cycle outside an access rather
-       than in the access, so a read returns the register as it was a few
-       ``rx5_clk`` cycles later, still before ``reg_ack``. Only a counter that
-       counts in that time differs, and the specification does not fix the moment
-       within an access at which a read takes its value (interface specification,
-       section Where requests meet).
    * - partition
      - survivor 93: rtl/port_fifo_write.sv:143: u_fifo_write.marker_room stuck
        at 0
