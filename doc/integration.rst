@@ -19,8 +19,10 @@ core_clk tree. None of the later top runs (cagg-11 to cagg-17, cagg-14 being
 the whole committed flow from the floorplan) has a finished detailed route.
 Every figure below
 names its run, and a figure from any top run comes from a database that is not
-signed off. The partition signs off on the present flow: cagg_port-14 ended
-SIGNOFF PASS (commit 5b5fdf5's files), with its figures in runs/signoff.csv.
+signed off. The partition signs off on the present RTL and flow: cagg_port-15 ended
+SIGNOFF PASS (commit 686a54b's files), with its figures in runs/signoff.csv.
+Every top run used earlier partition views, so no top figure below includes
+cagg_port-15.
 
 The chip takes the top as its routed database gives it (DEF, netlist, SPEF
 and GDS, with the partition's layout merged into the GDS), with the SDC of each
@@ -235,9 +237,9 @@ Receive, time and register clocks of the top:
 
 The top's ``rxN_clk`` registers are the 76 flops of ``cagg_rx_stage`` and one
 scan lock-up latch, which is the latest register of each receive clock. Inside
-the partition the trees measure, from the partition pin, 290.9 / 222.7 /
-184.0 ps for ``core_clk`` and 344.7 / 264.1 / 218.3 ps for ``rx_clk`` at SS /
-TT / FF (``make report-clocks-port`` on cagg_port-14).
+the partition the trees measure, from the partition pin, 288.7 / 219.2 /
+179.7 ps for ``core_clk`` and 340.5 / 260.9 / 215.8 ps for ``rx_clk`` at SS /
+TT / FF (``make report-clocks-port`` on cagg_port-15).
 
 Port budgets
 ------------
@@ -420,7 +422,7 @@ synchronizer) stay out of the chains.
      - nine, from ``core_clk`` through ``rx0_clk`` to ``rx7_clk`` and then
        ``ts_clk``
 
-The partition figures are from the chain stitch log of cagg_port-11 and the top
+The partition figures are from the chain stitch log of cagg_port-15 and the top
 figures from the stitch logs of cagg-10's placement and of cagg-14, which
 agree. Each lock-up latch (``scan_lockup_*``, a ``DLLx1`` open while its
 launching clock is low) gives the next tree half a shift period of hold. The
@@ -480,23 +482,23 @@ written again (``make power-sources-top PITCH=...``, into
      - cagg-10 sign-off (first run), cagg-10 final report
    * - partition, from the top's M6 straps
      - 1%
-     - 0.20%
-     - cagg_port-14 sign-off
+     - 0.26%
+     - cagg_port-15 sign-off
    * - sum at a partition cell
      - 3%
-     - at most 0.96%
+     - at most 1.02%
      - the two above added
 
 The limits are in ``signoff/cagg.limits.toml`` and
 ``signoff/cagg_port.limits.toml``. The two levels' drops add at a partition
 cell, and adding the two worst figures overstates the sum, since they need not
-lie at the same place. The block thus uses at most 0.96% of the 3% that it was
-given, from ideal feed points, and leaves at least 2.04% unused. The drop of
+lie at the same place. The block thus uses at most 1.02% of the 3% that it was
+given, from ideal feed points, and leaves at least 1.98% unused. The drop of
 the chip's grid above M8 is not part of these figures. The analysis takes 4 mW
 for each ``fakeram_256x128``, 3 mW for the ``fakeram7_2048x39`` and each
 ``fakeram7_64x256``, and 1.5 mW for each ``fakeregfile_128x64``. The
 sign-off reports 346.6 mW for the routed top (cagg-10) and 17.7 mW for one
-partition (cagg_port-14).
+partition (cagg_port-15).
 
 Partition placement
 -------------------

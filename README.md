@@ -13,16 +13,21 @@ hardened once and placed eight times, and the top `cagg` (559.9 x 280.8 um).
 
 The routed top of the first pass (run cagg-10, not clean; supplies and fill
 hidden). The routed partition is doc/images/cagg_port_routed.png
-(cagg_port-14), and the placed top doc/images/cagg_placed.png (cagg-27 after
+(cagg_port-15), and the placed top doc/images/cagg_placed.png (cagg-27 after
 its tree, with the merge's rows).
 
 ## Status
 
-The partition signs off on the present flow: cagg_port-14 ended SIGNOFF PASS
-in all 27 checks (the files of commit 5b5fdf5), and runs/signoff.csv holds
-its figures. The top is not signed off. Its only routed database is the first
-pass (cagg-10), whose full sign-off run ends SIGNOFF OPEN with every open
-check in signoff/pending. The RTL is frozen at db12ce7.
+The partition signs off on the present RTL and flow: cagg_port-15 ended
+SIGNOFF PASS in all 27 checks (the files of commit 686a54b), and
+runs/signoff.csv holds its figures. The top is not signed off. Its only routed
+database is the first pass (cagg-10), whose full sign-off run ends SIGNOFF
+OPEN with every open check in signoff/pending. The RTL last changed at
+6a52f7b, where a port keeps read data that it has acknowledged through its
+receive reset. That change lies inside the partition. The top's own RTL is
+unchanged, but every top run below used earlier partition views (cagg-27
+those of cagg_port-14), so the top needs a new run on cagg_port-15's views
+before its sign-off.
 
 Closed: the partition's full sign-off and every one of its own reports (clock
 windows, flat timing, hold buffers, SLVT, floorplan), the top's size against
@@ -71,28 +76,30 @@ runs/history.rst the figures of earlier runs that no longer stand.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, all runs | pass | 24 of 24 items pass | signoff bench in .ci/run (e3a1161) |
-| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | signoff bench in .ci/run (e3a1161) |
-| drops at line rate, 64-byte frames | 0 | 0 | signoff bench in .ci/run (e3a1161) |
-| mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | top: signoff mutants in .ci/run (e3a1161); partition: signoff --only mutants (2349b74) |
-| coverage | 90% of lines and branches | top 98.4% of lines, 97.8% of branches; partition 96.7% and 95.8% (passes again in cagg_port-14) | top: signoff coverage in .ci/run (2349b74); partition: cagg_port-11 sign-off |
+| bench, all runs | pass | 24 of 24 items pass | signoff --only lock,design,bench,mutants,coverage (8ba43be) |
+| release rate, backlog drain | at most 3,000 core cycles per 1,000 frames | 2,998 (one port alone 2,921) | the same run (8ba43be) |
+| drops at line rate, 64-byte frames | 0 | 0 | the same run (8ba43be) |
+| mutants caught | 85% of 30, 70% of 20 | top 26 of 30, 19 of 20; partition 30 of 30, 19 of 20 | top: the same run (8ba43be); partition: cagg_port-15 sign-off (686a54b) |
+| coverage | 90% of lines and branches | top 98.6% of lines, 98.0% of branches; partition 96.7% and 95.8% | top: the same run (8ba43be); partition: cagg_port-15 sign-off (686a54b) |
 | protocol models | no error, under 5 min each | all pass | make model (194ebe0) |
-| partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | cagg_port-14 (5b5fdf5) |
-| partition setup / hold | met | +55.3 ps at SS; +15.1 ps func, +11.9 ps shift at FF (sign-off: +55.3 / +11.6 ps) | make flat-timing-port on cagg_port-14 |
-| partition routing, LVS, DRC, IR | clean, 1% | clean, 0 judged markers, 0.20% | cagg_port-14 sign-off |
-| partition clock window with read clocks | 100 ps at SS | 86.9 / 76.8 / 71.9 ps at SS / TT / FF | make report-clocks-port on cagg_port-14 |
-| partition clock slew at TT | 60 ps | passes (lock-up latch at its driver) | cagg_port-14 sign-off |
+| partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | cagg_port-15 (686a54b) |
+| partition setup / hold | met | +51.2 ps at SS; +13.9 ps func, +6.1 ps shift at FF (sign-off: +51.2 / +6.1 ps) | make flat-timing-port on cagg_port-15 |
+| partition routing, LVS, DRC, IR | clean, 1% | clean, 0 judged markers, 0.26% | cagg_port-15 sign-off |
+| partition utilization | 55% | 54.1% placed, 59.1% routed | make report-floorplan-port on cagg_port-15's placed and routed databases |
+| partition clock window with read clocks | 100 ps at SS | 90.5 / 78.7 / 72.8 ps at SS / TT / FF | make report-clocks-port on cagg_port-15 |
+| `rx_clk` insertion and skew from the partition pin | 350 ps at SS, skew 80 ps | partition: 340.5 ps at SS, skew 27.6 / 17.4 / 14.5 ps at SS / TT / FF (window with the FIFO write clocks 63.5 ps at SS); top: each `rxN_clk` window with its partition 87.3 to 94.1 ps at SS (MISS) | make report-clocks-port on cagg_port-15; report-clocks-top on cagg-10's routed top |
+| partition clock slew at TT | 60 ps | passes | cagg_port-15 sign-off |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
-| hold buffers | 8% (partition), 10% (top) of cell area | 5.37%; top 8.71% after the repair on the global routes (21,109 buffers, 59.9% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-14; report-hold-top on cagg-27's global route (64071cb) and on cagg-10 (1975668) |
-| SLVT share | at most 35% | partition 5.31%; top 3.46% after the repair on the global routes | make report-cells-port on cagg_port-14; report-cells-top on cagg-27's global route (64071cb) |
+| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 8.71% after the repair on the global routes (21,109 buffers, 59.9% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-27's global route (64071cb) and on cagg-10 (1975668) |
+| SLVT share | at most 35% | partition 2.81%; top 3.46% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-27's global route (64071cb) |
 | top setup after the tree | met | -57.2 ps at SS (a clock gate's enable, 9 endpoints); hold -121.5 ps | cagg-27 (b61c726, the merge's rows) |
 | top core_clk skew | 100 ps at SS, TT, FF | after the tree 106.8 / 107.8 / 105.6 ps; on its global routes 272.3 ps at SS, 228.0 ps at FF | make report-clocks-top on cagg-27's tree; with CLOCK_PARASITICS=global_routing on its routes (1d1b351) |
 | top global route | no overflow, timing near | 153 overflow; setup -355.6 ps before repair, -161.3 ps (TNS -7.35 ns) after it; hold -28.0 ps | cagg-27 (route b61c726 with 10c0c5d's stage; repair 64071cb) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 109,585 violations after iteration 0 on the present flow; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
-| scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-14, scan-shift-top-routed on cagg-10 |
+| scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-15, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
 
 ## Documents
@@ -166,10 +173,10 @@ partition's flow beside the top's synthesis, the top's flow beside the
 partition's sign-off and reports, and the top's sign-off beside its reports
 (PORT_CORES and TOP_CORES split the machine; each step's log and time go to
 build/signoff/full/steps). It has not run from a clean checkout in one go.
-Measured from a clean folder on the present flow, the partition took 1 hour
-6 minutes to its GDS on 8 threads (cagg_port-13); its ECO's first round took
-85 minutes and its second 34 minutes on 6 threads, since each detailed route
-reroutes every net, and its sign-off 24 minutes on 6 jobs (cagg_port-14). The
+Measured from a clean folder on the present flow, alone on 12 threads, the
+partition took 35 minutes to its GDS, 19 and 12 minutes for the ECO's two
+rounds, and 10 minutes for its sign-off on 12 jobs (cagg_port-15); on 8
+threads its GDS took 1 hour 6 minutes (cagg_port-13). The
 top took 4 minutes to synthesize, 5 minutes to floorplan, 48 minutes to
 place, 60 minutes for its tree and 42 minutes to a global route on 8 threads
 beside other runs (cagg-23); on cagg-27 the tree took 68 minutes, pin access
