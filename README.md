@@ -136,9 +136,9 @@ lock, design, bench, mutant and coverage checks of the sign-off, the flow of
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, and the failing cases of the project's own
-checks (each must be seen to fail). A run from a clean checkout of ba9779d
-with an empty HOME passed its 13 steps in 36 minutes (3 threads, beside top
-runs); the commits after it change only documents and run records.
+checks (each must be seen to fail). A run from a clean checkout of 17eedba
+with an empty HOME passed its 13 steps in 23 minutes (8 threads, beside a top
+run).
 
 | target | what it does |
 |---|---|
