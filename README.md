@@ -13,7 +13,7 @@ hardened once and placed eight times, and the top `cagg` (559.9 x 280.8 um).
 
 The routed top of the first pass (run cagg-10, not clean; supplies and fill
 hidden). The routed partition is doc/images/cagg_port_routed.png
-(cagg_port-15), and the placed top doc/images/cagg_placed.png (cagg-27 after
+(cagg_port-15), and the placed top doc/images/cagg_placed.png (cagg-28 after
 its tree, with the merge's rows).
 
 ## Status
@@ -25,9 +25,10 @@ database is the first pass (cagg-10), whose full sign-off run ends SIGNOFF
 OPEN with every open check in signoff/pending. The RTL last changed at
 6a52f7b, where a port keeps read data that it has acknowledged through its
 receive reset. That change lies inside the partition. The top's own RTL is
-unchanged, but every top run below used earlier partition views (cagg-27
-those of cagg_port-14), so the top needs a new run on cagg_port-15's views
-before its sign-off.
+unchanged. Only cagg-28 (through the tree) ran on cagg_port-15's views;
+every other top run below used earlier partition views (cagg-27 those of
+cagg_port-14), so the top's routes and sign-off need a new run on the
+present views.
 
 Closed: the partition's full sign-off and every one of its own reports (clock
 windows, flat timing, hold buffers, SLVT, floorplan), the top's size against
@@ -37,10 +38,11 @@ shift through every chain of both levels.
 
 Open, with the best figure and what limits it:
 
-- The top's clock tree on its routes. The tree of cagg-27 (the merge's rows,
-  late leaves moved) meets the estimate nearly: core_clk skew 106.8 / 107.8 /
-  105.6 ps at SS / TT / FF, window with the partitions and SRAMs 116.8 to
-  140.0 ps, against 100 ps. On its global routes the same tree has 272.3 ps
+- The top's clock tree on its routes. The tree of cagg-28 (cagg_port-15's
+  views) meets the skew on the estimate: core_clk skew 88.3 / 87.9 / 97.2 ps
+  at SS / TT / FF, but its window with the partitions and SRAMs is 121.6 to
+  142.5 ps, against 100 ps (cagg-27: 106.8 ps of skew at SS, window 116.8 to
+  140.0 ps). On its global routes cagg-27's tree has 272.3 ps
   of skew and a mean of 734.8 ps at SS (228.0 ps at FF): the clock nets'
   route guides add up to 2.8 times their pins' half perimeters, and a
   two-pin tree net of 134 um was routed in 246 um. Other clock layers moved the overflow
@@ -93,8 +95,8 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
 | hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 8.71% after the repair on the global routes (21,109 buffers, 59.9% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-27's global route (64071cb) and on cagg-10 (1975668) |
 | SLVT share | at most 35% | partition 2.81%; top 3.46% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-27's global route (64071cb) |
-| top setup after the tree | met | -57.2 ps at SS (a clock gate's enable, 9 endpoints); hold -121.5 ps | cagg-27 (b61c726, the merge's rows) |
-| top core_clk skew | 100 ps at SS, TT, FF | after the tree 106.8 / 107.8 / 105.6 ps; on its global routes 272.3 ps at SS, 228.0 ps at FF | make report-clocks-top on cagg-27's tree; with CLOCK_PARASITICS=global_routing on its routes (1d1b351) |
+| top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
+| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on cagg-27's global routes 272.3 ps at SS, 228.0 ps at FF | make report-clocks-top on cagg-28's tree; with CLOCK_PARASITICS=global_routing on cagg-27's routes (1d1b351) |
 | top global route | no overflow, timing near | 153 overflow; setup -355.6 ps before repair, -161.3 ps (TNS -7.35 ns) after it; hold -28.0 ps | cagg-27 (route b61c726 with 10c0c5d's stage; repair 64071cb) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 109,585 violations after iteration 0 on the present flow; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
