@@ -42,3 +42,31 @@ at 0, and in shift both ends run on scan_clk, so that figure is not one that
 the sign-off reads; it was not checked further here.
 
 The placed top picture (doc/images/cagg_placed.png) is this tree.
+
+Global route
+------------
+
+The global route then ran on 14 threads (make grt-top). Its routes before
+the repair were saved after 31 minutes (global_route itself 20 minutes):
+
+.. code-block:: text
+
+                          cagg-28          cagg-27
+   overflow (total)         342              153
+     M6 / M4 / M5 / M2    290 / 48 / 3 / 1   130 / 22 / - / -
+   wire length          2,067,663 um     2,080,318 um
+   setup before repair   -332.9 ps        -355.6 ps
+   TNS before repair     -110.9 ns        -130.2 ns
+   hold before repair    -241.9 ps        -267.3 ps
+
+   report_clocks.tcl with CLOCK_PARASITICS=global_routing on 5_1_grt_unrepaired.odb:
+                          SS        FF
+   core_clk skew       260.8     250.3 ps    (cagg-27: 272.3, 228.0)
+   window with macros  327.9     306.7 ps
+   mean insertion      787.9     559.7 ps    (cagg-27: 734.8 at SS)
+
+The tree's balance on the estimate is lost on the routes in the same way as
+in cagg-27, so the clock routes still have to be made before the signal nets
+and kept. The overflow doubled on M6, in a few routing cells. The repair
+after the global route was started and stopped before it ended, so this run
+has no repaired figures, no detailed route and no sign-off.

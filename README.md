@@ -42,7 +42,8 @@ Open, with the best figure and what limits it:
   views) meets the skew on the estimate: core_clk skew 88.3 / 87.9 / 97.2 ps
   at SS / TT / FF, but its window with the partitions and SRAMs is 121.6 to
   142.5 ps, against 100 ps (cagg-27: 106.8 ps of skew at SS, window 116.8 to
-  140.0 ps). On its global routes cagg-27's tree has 272.3 ps
+  140.0 ps). On its global routes cagg-28's tree has 260.8 ps of skew at SS
+  (250.3 ps at FF), and cagg-27's had 272.3 ps
   of skew and a mean of 734.8 ps at SS (228.0 ps at FF): the clock nets'
   route guides add up to 2.8 times their pins' half perimeters, and a
   two-pin tree net of 134 um was routed in 246 um. Other clock layers moved the overflow
@@ -97,7 +98,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | SLVT share | at most 35% | partition 2.81%; top 3.46% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-27's global route (64071cb) |
 | top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
 | top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on cagg-27's global routes 272.3 ps at SS, 228.0 ps at FF | make report-clocks-top on cagg-28's tree; with CLOCK_PARASITICS=global_routing on cagg-27's routes (1d1b351) |
-| top global route | no overflow, timing near | 153 overflow; setup -355.6 ps before repair, -161.3 ps (TNS -7.35 ns) after it; hold -28.0 ps | cagg-27 (route b61c726 with 10c0c5d's stage; repair 64071cb) |
+| top global route | no overflow, timing near | 153 overflow; setup -355.6 ps before repair, -161.3 ps (TNS -7.35 ns) after it; hold -28.0 ps. On cagg_port-15's views: 342 overflow, setup -332.9 ps before repair (repair not run to its end) | cagg-27 (route b61c726 with 10c0c5d's stage; repair 64071cb); cagg-28 (17eedba) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 109,585 violations after iteration 0 on the present flow; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
@@ -140,7 +141,7 @@ sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, and the failing cases of the project's own
 checks (each must be seen to fail). A run from a clean checkout of 17eedba
 with an empty HOME passed its 13 steps in 23 minutes (8 threads, beside a top
-run).
+run); the commits after it change only documents and run records.
 
 | target | what it does |
 |---|---|
@@ -181,7 +182,9 @@ rounds, and 10 minutes for its sign-off on 12 jobs (cagg_port-15); on 8
 threads its GDS took 1 hour 6 minutes (cagg_port-13). The
 top took 4 minutes to synthesize, 5 minutes to floorplan, 48 minutes to
 place, 60 minutes for its tree and 42 minutes to a global route on 8 threads
-beside other runs (cagg-23); on cagg-27 the tree took 68 minutes, pin access
+beside other runs (cagg-23); on 7 threads cagg-28 took 86 minutes from
+synthesis through its tree, and 20 minutes for global_route on 14; on
+cagg-27 the tree took 68 minutes, pin access
 13 and the global route 30, and the repair after it 115 minutes, 103 of them
 in the hold repair. Two
 iterations of its detailed route took 2 hours 17 minutes on 11 threads
