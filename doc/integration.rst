@@ -21,8 +21,7 @@ Every figure below
 names its run, and a figure from any top run comes from a database that is not
 signed off. The partition signs off on the present RTL and flow: cagg_port-15 ended
 SIGNOFF PASS (commit 686a54b's files), with its figures in runs/signoff.csv.
-Every top run used earlier partition views, so no top figure below includes
-cagg_port-15.
+The top figures below come from runs on earlier partition views.
 
 The chip takes the top as its routed database gives it (DEF, netlist, SPEF
 and GDS, with the partition's layout merged into the GDS), with the SDC of each
