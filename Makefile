@@ -190,8 +190,16 @@ cts-top: place-top
 grt-top: cts-top
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cagg/global_route.tcl flow/cagg/global_route_stage.tcl
+# The clock nets are routed first, alone, global and detailed
+# (flow/cagg/clock_route.tcl); the global route of the other nets keeps
+# their wires, and its repair runs in a session of its own.
+$(TOP_RESULTS)/5_0_clock_routed.odb: $(TOP_RESULTS)/4_cts.odb flow/cagg/global_route.tcl flow/cagg/clock_route.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/clock_route.tcl RUN_LOG_NAME_STEM=5_0_clock_route
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_clock_routed.odb flow/cagg/global_route_stage.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cagg/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	  GRT_REPAIR_ONLY=1
 
 # The repair after the global route alone, on the routes that an earlier run
 # of the stage saved (5_1_grt_unrepaired.odb); it writes 5_1_grt.odb.

@@ -89,6 +89,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/global_route.tcl
 # its extra iterations after 24 minutes. It now stops after 15 and reports what
 # overflow remains, which detailed routing then has to clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The clock nets are routed alone before the rest (flow/cagg/clock_route.tcl).
+# Among the signal nets they detoured: core_clk skew 260.8 ps at SS on
+# cagg-28's global routes, against 74.2 ps on their own detailed routes
+# (cagg-29, extracted).
+export CLOCK_ROUTE_FIRST = 1
 # The stock stage's repair after the route took about a minute for every
 # 1,000 of the top's 118,000 nets in repair_design alone (cagg-09, 11
 # threads), having repaired 102 nets in its first 24,000, so it is skipped.

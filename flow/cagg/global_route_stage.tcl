@@ -27,7 +27,22 @@ set repair_only [env_var_equals GRT_REPAIR_ONLY 1]
 if {$probe && $repair_only} {
   utl::error FLW 44 "PROBE_STAGE and GRT_REPAIR_ONLY exclude each other"
 }
-set stage [expr {$probe ? $::env(PROBE_STAGE) : ($repair_only ? "5_1_grt_unrepaired" : "4_cts")}]
+# With CLOCK_ROUTE_FIRST = 1 the route starts from the clock nets' own
+# routes (5_0_clock_routed.odb, flow/cagg/clock_route.tcl). The router then
+# leaves those nets out and gives them no parasitics in this session (a clock
+# net read 0 fF of wire after it), so the session ends with the saved routes
+# and the repair runs in a session of its own (GRT_REPAIR_ONLY = 1), where
+# the clock nets' guides from their own global route give them their wires.
+set clock_first [expr {!$probe && [env_var_equals CLOCK_ROUTE_FIRST 1]}]
+if {$probe} {
+  set stage $::env(PROBE_STAGE)
+} elseif {$repair_only} {
+  set stage 5_1_grt_unrepaired
+} elseif {$clock_first} {
+  set stage 5_0_clock_routed
+} else {
+  set stage 4_cts
+}
 load_design $stage.odb $stage.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -61,63 +76,98 @@ if {$probe} {
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_unrepaired.sdc
   }
-
-  set_propagated_clock [all_clocks]
-  log_cmd estimate_parasitics -global_routing
-  report_tns
-  report_wns
-  report_worst_slack -min
-
-  # Repair on the global routes (FLOW_GRT_REPAIR_TIMING = 1): slew and
-  # capacitance, then the flow's repair for setup and for hold with the
-  # flow's margins, and the moved and new cells' nets routed again.
-  #
-  # The incremental route runs no congestion rounds while the repair edits
-  # the netlist. With overflow left, each update of the routes otherwise ran
-  # the router's rounds again over the whole top: the repair of cagg-21 and
-  # cagg-23 printed no iteration after its first in 36 minutes, and a stack of
-  # the stalled repair on cagg-24's routes stood in
-  # FastRouteCore::getOverflow2Dmaze under GlobalRouter::updateDirtyRoutes.
-  # Without rounds, the setup repair on those routes went from -415.0 to
-  # -203.3 ps in 208 s. The design repair buffers the nets that the routes'
-  # detours put over their slew and capacitance limits (307 and 4 there, one
-  # read-bus bit at 92.6 fF and 1,206 ps), and routes its changes in an
-  # incremental session of its own. The timing repair then runs without
-  # buffer removal: its first removal after the design repair stopped the
-  # router with GRT-0228 (an edge's usage at 65535), in one session or two.
-  # With both (probe on cagg-24's routes): setup -415.0 -> -216.9 ps after the
-  # design repair (90 s) and -143.2 ps, TNS -2.09 ns at 81 endpoints, after
-  # the setup repair (224 s). The last incremental route runs
-  # GRT_END_CONGESTION_ITERATIONS rounds (default 3) over the changed nets.
-  if {[env_var_equals FLOW_GRT_REPAIR_TIMING 1]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-    log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
-    repair_design_helper
-    log_cmd global_route -end_incremental -congestion_iterations 0 -allow_congestion
-    if {![grt::have_routes]} {
-      utl::error FLW 45 "global route after the design repair left no routes"
-    }
-    log_cmd estimate_parasitics -global_routing
-    report_tns
-    report_wns
-    log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
-    set ::env(SKIP_BUFFER_REMOVAL) 1
-    repair_timing_helper -setup
-    repair_timing_helper -hold
-    log_cmd detailed_placement {*}$::env(FLOW_DETAIL_PLACEMENT_ARGS)
-    set end_rounds [expr {[info exists ::env(GRT_END_CONGESTION_ITERATIONS)] ? $::env(GRT_END_CONGESTION_ITERATIONS) : 3}]
-    log_cmd global_route -end_incremental -congestion_iterations $end_rounds -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-    if {![grt::have_routes]} {
-      utl::error FLW 43 "global route after the timing repair left no routes"
-    }
+  if {$clock_first && !$repair_only} {
+    utl::report "Clock nets routed first: the repair runs in a session of its own (GRT_REPAIR_ONLY = 1)"
+  } else {
+    set_propagated_clock [all_clocks]
     log_cmd estimate_parasitics -global_routing
     report_tns
     report_wns
     report_worst_slack -min
-  }
 
-  write_guides $::env(RESULTS_DIR)/route.guide
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+    # Repair on the global routes (FLOW_GRT_REPAIR_TIMING = 1): slew and
+    # capacitance, then the flow's repair for setup and for hold with the
+    # flow's margins, and the moved and new cells' nets routed again.
+    #
+    # The incremental route runs no congestion rounds while the repair edits
+    # the netlist. With overflow left, each update of the routes otherwise ran
+    # the router's rounds again over the whole top: the repair of cagg-21 and
+    # cagg-23 printed no iteration after its first in 36 minutes, and a stack of
+    # the stalled repair on cagg-24's routes stood in
+    # FastRouteCore::getOverflow2Dmaze under GlobalRouter::updateDirtyRoutes.
+    # Without rounds, the setup repair on those routes went from -415.0 to
+    # -203.3 ps in 208 s. The design repair buffers the nets that the routes'
+    # detours put over their slew and capacitance limits (307 and 4 there, one
+    # read-bus bit at 92.6 fF and 1,206 ps), and routes its changes in an
+    # incremental session of its own. The timing repair then runs without
+    # buffer removal: its first removal after the design repair stopped the
+    # router with GRT-0228 (an edge's usage at 65535), in one session or two.
+    # With both (probe on cagg-24's routes): setup -415.0 -> -216.9 ps after the
+    # design repair (90 s) and -143.2 ps, TNS -2.09 ns at 81 endpoints, after
+    # the setup repair (224 s). The last incremental route runs
+    # GRT_END_CONGESTION_ITERATIONS rounds (default 3) over the changed nets.
+    if {[env_var_equals FLOW_GRT_REPAIR_TIMING 1]} {
+      set_dont_use $::env(DONT_USE_CELLS)
+      log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
+      repair_design_helper
+      log_cmd global_route -end_incremental -congestion_iterations 0 -allow_congestion
+      if {![grt::have_routes]} {
+        utl::error FLW 45 "global route after the design repair left no routes"
+      }
+      log_cmd estimate_parasitics -global_routing
+      report_tns
+      report_wns
+      log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
+      set ::env(SKIP_BUFFER_REMOVAL) 1
+      repair_timing_helper -setup
+      repair_timing_helper -hold
+      # The cells on routed clock nets (the tree's buffers and gates, the
+      # registers, latches and taps) are locked while the repair's cells are
+      # legalized: a cell that moves sets its clock net dirty, and the
+      # incremental route then takes the net's wires away and routes it again
+      # among the signal nets.
+      set locked {}
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+          }
+        }
+      }
+      utl::report "Cells on routed clock nets locked for legalization: [llength $locked]"
+      log_cmd detailed_placement {*}$::env(FLOW_DETAIL_PLACEMENT_ARGS)
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set end_rounds [expr {[info exists ::env(GRT_END_CONGESTION_ITERATIONS)] ? $::env(GRT_END_CONGESTION_ITERATIONS) : 3}]
+      log_cmd global_route -end_incremental -congestion_iterations $end_rounds -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+      if {![grt::have_routes]} {
+        utl::error FLW 43 "global route after the timing repair left no routes"
+      }
+      log_cmd estimate_parasitics -global_routing
+      report_tns
+      report_wns
+      report_worst_slack -min
+    }
+
+    set clock_nets 0
+    set clock_routed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+        if {[$net getWire] ne "NULL"} {
+          incr clock_routed
+        }
+      }
+    }
+    utl::report "Clock nets with detailed wires: $clock_routed of $clock_nets"
+
+    write_guides $::env(RESULTS_DIR)/route.guide
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  }
 }
