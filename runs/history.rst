@@ -169,3 +169,19 @@ folder.
    - Mutant survivors with no better test yet: the merge's idle-advance and
      compare-tree survivors, and the others listed in the CI log.
 
+
+README rows replaced by cagg-29
+-------------------------------
+
+As they stood at commit 2f45b1e, before cagg-29's global route and repair:
+
+- hold buffers, top: 8.71% of cell area after the repair on cagg-27's global
+  routes (21,109 buffers, 59.9% of them on scan links); report-hold-top on
+  cagg-27's global route (64071cb).
+- SLVT share, top: 3.46% after the repair on cagg-27's global routes.
+- top global route: 153 overflow; setup -355.6 ps before repair, -161.3 ps
+  (TNS -7.35 ns) after it; hold -28.0 ps (cagg-27). On cagg_port-15's views:
+  342 overflow, setup -332.9 ps before repair, repair not run to its end
+  (cagg-28).
+- top core_clk skew on cagg-27's global routes: 272.3 ps at SS, 228.0 ps at
+  FF (with CLOCK_PARASITICS=global_routing, 1d1b351).

@@ -25,10 +25,10 @@ database is the first pass (cagg-10), whose full sign-off run ends SIGNOFF
 OPEN with every open check in signoff/pending. The RTL last changed at
 6a52f7b, where a port keeps read data that it has acknowledged through its
 receive reset. That change lies inside the partition. The top's own RTL is
-unchanged. Only cagg-28 (through the tree) ran on cagg_port-15's views;
-every other top run below used earlier partition views (cagg-27 those of
-cagg_port-14), so the top's routes and sign-off need a new run on the
-present views.
+unchanged. Only cagg-28 (through the tree) and cagg-29 (its clock route,
+global route and repair) ran on cagg_port-15's views; every other top run
+below used earlier partition views (cagg-27 those of cagg_port-14), so the
+top's detailed route and sign-off need a new run on the present views.
 
 Closed: the partition's full sign-off and every one of its own reports (clock
 windows, flat timing, hold buffers, SLVT, floorplan), the top's size against
@@ -38,35 +38,27 @@ shift through every chain of both levels.
 
 Open, with the best figure and what limits it:
 
-- The top's clock tree on its routes. The tree of cagg-28 (cagg_port-15's
-  views) meets the skew on the estimate: core_clk skew 88.3 / 87.9 / 97.2 ps
-  at SS / TT / FF, but its window with the partitions and SRAMs is 121.6 to
-  142.5 ps, against 100 ps (cagg-27: 106.8 ps of skew at SS, window 116.8 to
-  140.0 ps). On its global routes cagg-28's tree has 260.8 ps of skew at SS
-  (250.3 ps at FF), and cagg-27's had 272.3 ps
-  of skew and a mean of 734.8 ps at SS (228.0 ps at FF): the clock nets'
-  route guides add up to 2.8 times their pins' half perimeters, and a
-  two-pin tree net of 134 um was routed in 246 um. Other clock layers moved the overflow
-  but not the skew (M4-M7: 272.6 ps, M2-M7: 303.9 ps). Routed alone, the
-  same clock nets keep the balance (90.4 ps at SS, 73.2 ps at FF; window
-  with the macros 131 ps), so their routes have to be made before the signal
-  nets' and kept; a first try with the incremental route ended on signal 11. The sign-off's port skew
-  (the AXI port registers within 43 ps of the mean) has not been read on
-  cagg-27.
-- The top's timing on its global routes. cagg-27's global route left 153
-  overflow in a few routing cells (cagg-23: 421) and -355.6 ps of setup
-  before repair. The repair now runs the incremental route without
-  congestion rounds (64071cb; the stock repair had stalled in them on
-  cagg-21 and cagg-23): on cagg-27's routes it ended at setup -161.3 ps (TNS
-  -7.35 ns, the worst at an AXI clock gate's enable) and hold -28.0 ps, with
-  926 design-repair and 6,040 hold buffers, in 115 minutes. The hold misses
-  come from the tree's skew on the routes.
+- The top's clock tree on its routes. The clock nets are now routed first,
+  alone, and the global route of the other nets keeps their wires
+  (d9604db, cagg-29): on cagg-28's tree, core_clk skew on the extracted clock
+  wires is 74.2 ps at SS and 78.3 ps at FF (among the signal nets, cagg-28:
+  260.8 and 250.3 ps), and the global route has no overflow (cagg-28: 342).
+  The window with the partitions' and SRAMs' registers still misses 100 ps
+  (143.2 ps at SS, 133.0 ps at FF): a partition's own registers spread
+  98.7 ps behind its pin, and the partitions' clock pins spread 40 ps. The
+  sign-off's port skew (the AXI port registers within 43 ps of the mean)
+  has not been read on these routes.
+- The top's timing on its global routes. After the repair on cagg-29's
+  routes: setup -149.2 ps (TNS -2.80 ns), hold -0.7 ps, with 935
+  design-repair and 9,931 hold buffers; the hold buffers reach 9.67% of the
+  cell area against the 10% budget, and why the hold repair needed more
+  buffers than on cagg-27's routes has not been read.
 - The top's detailed route. Its first iteration on cagg-27's repaired global
   routes left 109,585 violations (89 minutes on 10 threads, 30.9 GB), against
   57,971 on cagg-14's routes with half the M5 straps (cagg-20): the repair's
   hold buffers filled the queue channels to 66 to 74% against their 65%
   ceiling, and the spine under the band carries 6,148 markers. The rest of
-  the route has not run.
+  the route has not run, and no detailed route has run on cagg-29's routes.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -94,11 +86,11 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | partition clock slew at TT | 60 ps | passes | cagg_port-15 sign-off |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
-| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 8.71% after the repair on the global routes (21,109 buffers, 59.9% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-27's global route (64071cb) and on cagg-10 (1975668) |
-| SLVT share | at most 35% | partition 2.81%; top 3.46% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-27's global route (64071cb) |
+| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 9.67% after the repair on the global routes (23,615 buffers, 48.0% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-29's global route (d9604db) and on cagg-10 (1975668) |
+| SLVT share | at most 35% | partition 2.81%; top 3.43% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-29's global route (d9604db) |
 | top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
-| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on cagg-27's global routes 272.3 ps at SS, 228.0 ps at FF | make report-clocks-top on cagg-28's tree; with CLOCK_PARASITICS=global_routing on cagg-27's routes (1d1b351) |
-| top global route | no overflow, timing near | 153 overflow; setup -355.6 ps before repair, -161.3 ps (TNS -7.35 ns) after it; hold -28.0 ps. On cagg_port-15's views: 342 overflow, setup -332.9 ps before repair (repair not run to its end) | cagg-27 (route b61c726 with 10c0c5d's stage; repair 64071cb); cagg-28 (17eedba) |
+| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 ps at SS, 78.3 ps at FF, window with the macros 143.2 / 133.0 ps (MISS); TT not read there | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
+| top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -149.2 ps (TNS -2.80 ns) after it; hold -0.7 ps | cagg-29 (clock nets routed first; repair d9604db) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 109,585 violations after iteration 0 on the present flow; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
@@ -150,7 +142,7 @@ run); the commits after it change only documents and run records.
 | `make cts-port`, `grt-port`, `route-port`, `final-port` | the partition's clock tree, global and detailed routing, and GDS |
 | `make eco-port` | the ECO on the routed partition (scan port buffers, hold, neighbouring nets rerouted); PORT_ECO_SECOND_ROUND=1 adds a second round from its extracted result |
 | `make views-port` | the partition's LEF and one Liberty view a corner, from the database after the ECO |
-| `make cts-top`, `grt-top`, `route-top`, `final-top` | the same stages for the top; `route-top` runs the router's 64 iterations (TOP_ROUTE_ITERATIONS=0 for the first alone) |
+| `make cts-top`, `grt-top`, `route-top`, `final-top` | the same stages for the top; `grt-top` routes the clock nets first and alone (5_0_clock_routed.odb), then the other nets around them, and repairs in a session of its own; `route-top` runs the router's 64 iterations (TOP_ROUTE_ITERATIONS=0 for the first alone) |
 | `make grt-repair-top` | the repair after the top's global route alone, on the routes that `grt-top` saved before its repair |
 | `make grt-probe-top` | a global route with five extra rounds on the placed top (PROBE_STAGE=4_cts: on its clock tree), to judge a placement; writes only its log and congestion report |
 | `make ci-flow` | the partition from a clean folder through placement, with its checks |
@@ -186,7 +178,9 @@ beside other runs (cagg-23); on 7 threads cagg-28 took 86 minutes from
 synthesis through its tree, and 20 minutes for global_route on 14; on
 cagg-27 the tree took 68 minutes, pin access
 13 and the global route 30, and the repair after it 115 minutes, 103 of them
-in the hold repair. Two
+in the hold repair. On cagg-29 the clock nets' detailed route took 20 minutes
+(8 threads, 17.4 GB), the global route of the rest 15 minutes (6 threads), and
+the repair 41 minutes (8 threads), 35 of them in the hold repair. Two
 iterations of its detailed route took 2 hours 17 minutes on 11 threads
 (cagg-20; a full route is estimated at 4 to 5 hours), and its sign-off 1
 hour 51 minutes on 12 threads (cagg-10). The top's detailed route needs the
