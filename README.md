@@ -131,9 +131,9 @@ lock, design, bench, mutant and coverage checks of the sign-off, the flow of
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, and the failing cases of the project's own
-checks (each must be seen to fail). A run from a clean checkout of 17eedba
-with an empty HOME passed its 13 steps in 23 minutes (8 threads, beside a top
-run); the commits after it change only documents and run records.
+checks (each must be seen to fail). A run from a clean checkout of d9604db
+with an empty HOME passed its 13 steps in 21 minutes (8 threads, beside
+probes); the commits after it change only documents and run records.
 
 | target | what it does |
 |---|---|
