@@ -98,12 +98,35 @@ whose clock is balanced, against 6,040 in cagg-27; the share of hold buffers
 in the cell area (9.67%) is close to its 10% budget. That cause has not been
 read yet.
 
+Detailed route, first iteration
+-------------------------------
+
+The repaired routes (5_1_grt.odb) went to the flow's detailed route for its
+first iteration alone (``do-5_2_route`` with ``-droute_end_iter 0
+-drc_report_iter_step 1``), 7 threads beside the landing check and a probe:
+58 minutes for the step, 48 of them in the iteration, 29.5 GB at its peak.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 118247.   (cagg-27: 109,585)
+   by rule: M2 eolKeepOut 17,831, M2 shorts 11,003, M3 shorts 10,097,
+     M3 eolKeepOut 7,408, M4 eolKeepOut 6,754, M2 recheck 6,501
+   clock nets: the length and shape count of every one of the 1,781 clock
+     nets' wires are the same in 5_2_route.odb as in 5_1_grt.odb
+
+The detailed router kept the clock wires that it found through its first
+iteration. The count of violations is 8% above cagg-27's; the repair added
+more hold buffers here (9,931 against 6,040). The markers have not been
+sorted by region on this run, and the remaining iterations have not run.
+
 What is open
 ------------
 
-The detailed route of these repaired global routes has not run, so whether
-the detailed router keeps the clock wires that it finds is not yet seen on
-the top. A probe on the partition (the clock nets routed alone, then the
-global route of the rest) left all 322 of its clock nets' wires unchanged
-through the global route; its detailed route had not been read when this
-record was written. Sign-off of the top on cagg_port-15's views has not run.
+The remaining iterations of the detailed route have not run. A probe on the
+partition (its clock nets routed alone, then the global and a 20-iteration
+detailed route of the rest, 5 threads) left all 322 clock nets' wires
+unchanged through the global route, and 286 of them through the detailed
+route; 36 had their wires changed in length or shape count. So the later
+iterations can move some clock wires, and the top's clock report has to be
+read again on its routed database. Sign-off of the top on cagg_port-15's views
+has not run.

@@ -44,4 +44,4 @@ cagg-26,cagg,4_cts tree hook only (cagg-23 placement; late leaves in two passes 
 cagg-27,cagg,5_1_grt global route and its repair (cagg-25 placement with the merge's rows; tree of b61c726; repair of 64071cb from the saved routes),-161.3 (global routes after repair; -355.6 before),-7348 (global routes after repair),-28.0 (global routes after repair),153,109585 (detailed route iteration 0),17679 (after the repair)
 cagg_port-15,cagg_port,6_final after both ECO rounds (read data kept through the receive reset; SIGNOFF PASS),+51.2,0,+6.1,not read,0,3468
 cagg-28,cagg,5_1_grt global route before repair (cagg_port-15 views; committed flow of 17eedba; repair stopped),-332.9 (global routes before repair; -89.1 after the tree),-110924 (global routes before repair),-241.9 (global routes before repair; -114.7 after the tree),342,not run,not read
-cagg-29,cagg,5_1_grt global route and its repair (cagg-28 tree; clock nets routed first and alone; repair of d9604db),-149.2 (global routes after repair; -338.2 before),-2796 (global routes after repair),-0.7 (global routes after repair),0 (before repair),not run,17809 (after the repair)
+cagg-29,cagg,5_2_route iteration 0 after the global route and its repair (cagg-28 tree; clock nets routed first and alone; repair of d9604db),-149.2 (global routes after repair; -338.2 before),-2796 (global routes after repair),-0.7 (global routes after repair),0 (before repair),118247 (detailed route iteration 0),17809 (after the repair)

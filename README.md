@@ -58,7 +58,9 @@ Open, with the best figure and what limits it:
   57,971 on cagg-14's routes with half the M5 straps (cagg-20): the repair's
   hold buffers filled the queue channels to 66 to 74% against their 65%
   ceiling, and the spine under the band carries 6,148 markers. The rest of
-  the route has not run, and no detailed route has run on cagg-29's routes.
+  the route has not run. On cagg-29's routes the first iteration left
+  118,247 violations (48 minutes on 7 threads, 29.5 GB) and kept every clock
+  net's wires as the clock route made them; the later iterations have not run.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -92,7 +94,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 ps at SS, 78.3 ps at FF, window with the macros 143.2 / 133.0 ps (MISS); TT not read there | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
 | top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -149.2 ps (TNS -2.80 ns) after it; hold -0.7 ps | cagg-29 (clock nets routed first; repair d9604db) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
-| top detailed route | clean | 109,585 violations after iteration 0 on the present flow; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
+| top detailed route | clean | 118,247 violations after iteration 0 on the present flow (cagg-29); 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-15, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
