@@ -107,16 +107,33 @@ if {$probe} {
     # the setup repair (224 s). The last incremental route runs
     # GRT_END_CONGESTION_ITERATIONS rounds (default 3) over the changed nets.
     if {[env_var_equals FLOW_GRT_REPAIR_TIMING 1]} {
+      # Routed clock nets are flagged special while the router works
+      # incrementally. An incremental route replaced their guides with routes
+      # taken from their wires, which miss pins (EST-0026 on about 500 clock
+      # pins): after a start and an end with no edit, hold on cagg-29's routes
+      # read -124.5 ps instead of -74.9 ps, and the repair buffered for that.
+      set wired_clock_nets {}
+      foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+          lappend wired_clock_nets $net
+        }
+      }
+      utl::report "Routed clock nets kept out of the incremental routes: [llength $wired_clock_nets]"
+
       set_dont_use $::env(DONT_USE_CELLS)
+      foreach net $wired_clock_nets { $net setSpecial }
       log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
       repair_design_helper
       log_cmd global_route -end_incremental -congestion_iterations 0 -allow_congestion
+      foreach net $wired_clock_nets { $net clearSpecial }
       if {![grt::have_routes]} {
         utl::error FLW 45 "global route after the design repair left no routes"
       }
       log_cmd estimate_parasitics -global_routing
       report_tns
       report_wns
+      report_worst_slack -min
+      foreach net $wired_clock_nets { $net setSpecial }
       log_cmd global_route -start_incremental -congestion_iterations 0 -allow_congestion
       set ::env(SKIP_BUFFER_REMOVAL) 1
       repair_timing_helper -setup
@@ -145,6 +162,7 @@ if {$probe} {
       set end_rounds [expr {[info exists ::env(GRT_END_CONGESTION_ITERATIONS)] ? $::env(GRT_END_CONGESTION_ITERATIONS) : 3}]
       log_cmd global_route -end_incremental -congestion_iterations $end_rounds -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+      foreach net $wired_clock_nets { $net clearSpecial }
       if {![grt::have_routes]} {
         utl::error FLW 43 "global route after the timing repair left no routes"
       }
