@@ -21,6 +21,20 @@ TOP_RESULTS = build/flow/cagg/results/asap7/cagg/base
 TOP_LOGS = build/flow/cagg/logs/asap7/cagg/base
 VIEWS = build/flow/cagg_port/views
 
+# Stage fingerprints
+# Every flow stage runs through scripts/stages.py, which compares a
+# fingerprint of the named stages' inputs with the one stored beside their
+# results: the settings that the flow's variable table or the hook scripts
+# tie to the stage, the files that those settings and the rules name, and the
+# content of the earlier stages' results that the stage reads. A stage whose
+# fingerprint changed is removed with every later stage of its level before
+# the command runs. A stage that matches gets its results re-dated, so the
+# flow's date rules leave it alone, and when every named stage matches the
+# command does not run.
+STAGES = python3 scripts/stages.py
+PORT_STAGES = $(STAGES) --flow '$(PORT_FLOW)' --chain 'synth floorplan place cts grt route finish eco views'
+TOP_STAGES = $(STAGES) --flow '$(TOP_FLOW)' --chain 'synth floorplan place cts clock_route grt route finish eco'
+
 .PHONY: bench-mutants all synth-port place-port cts-port grt-port route-port final-port eco-port \
   image-port-routed image-top-routed \
   views-port synth-top place-top cts-top grt-top grt-repair-top grt-probe-top route-top final-top eco-top place \
@@ -34,23 +48,23 @@ place: place-port place-top
 
 # Partition
 synth-port:
-	$(PORT_FLOW) synth
+	$(PORT_STAGES) synth -- $(PORT_FLOW) synth
 
 place-port:
-	$(PORT_FLOW) place
+	$(PORT_STAGES) synth floorplan place -- $(PORT_FLOW) place
 
 # Clock tree, routing and GDS, each from the stage database before it
 cts-port: place-port
-	$(PORT_FLOW) cts
+	$(PORT_STAGES) cts -- $(PORT_FLOW) cts
 
 grt-port: cts-port
-	$(PORT_FLOW) grt
+	$(PORT_STAGES) grt -- $(PORT_FLOW) grt
 
 route-port: grt-port
-	$(PORT_FLOW) route
+	$(PORT_STAGES) route -- $(PORT_FLOW) route
 
 final-port: route-port
-	$(PORT_FLOW) finish
+	$(PORT_STAGES) finish -- $(PORT_FLOW) finish
 
 # ECO on the routed partition into the variant eco: scan port buffers, hold in
 # shift and func, legalization and routing of the touched nets, then the
@@ -89,10 +103,10 @@ define eco_detail_route
 endef
 
 eco-port: final-port
-	$(MAKE) $(PORT_ECO_RESULTS)/6_final.odb
+	$(PORT_STAGES) eco -- $(MAKE) $(PORT_ECO_RESULTS)/6_final.odb
 
-$(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb flow/eco_shift.tcl flow/eco_route.tcl \
-  flow/eco_detail_route.tcl
+$(PORT_ECO_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef \
+  $(PORT_RESULTS)/6_final.sdc flow/eco_shift.tcl flow/eco_route.tcl flow/eco_detail_route.tcl
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef \
 	  ECO_PORT_BUFFERS="scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[3]"
@@ -139,8 +153,14 @@ check-port: place-port
 # partition's clock-to-output at SS).
 VIEW_SOURCE ?= 6_final
 VIEW_PLACED = $(filter 3_%,$(VIEW_SOURCE))
+VIEW_INPUTS = $(if $(VIEW_PLACED),$(PORT_RESULTS)/$(VIEW_SOURCE).odb,$(addprefix $(PORT_ECO_RESULTS)/$(VIEW_SOURCE),.odb .spef))
+
 views-port:
 	$(MAKE) $(if $(VIEW_PLACED),place-port,eco-port)
+	$(PORT_STAGES) views -- $(MAKE) write-views-port VIEW_SOURCE=$(VIEW_SOURCE)
+
+.PHONY: write-views-port
+write-views-port: $(VIEW_INPUTS) flow/write_views.tcl
 	mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
 	  $(if $(VIEW_PLACED),$(PORT_FLOW),$(PORT_ECO_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
@@ -158,14 +178,14 @@ clean-port:
 # Top
 # The netlist alone needs no partition views: cagg_port is a black box.
 synth-top:
-	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_STAGES) synth -- $(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
 # The top takes whatever views stand; make views-port renews them.
 $(VIEWS)/cagg_port.lef:
 	$(MAKE) views-port
 
 place-top: $(VIEWS)/cagg_port.lef
-	$(TOP_FLOW) place
+	$(TOP_STAGES) synth floorplan place -- $(TOP_FLOW) place
 
 check-top: place-top
 	for mode in func shift; do \
@@ -182,13 +202,13 @@ check-top: place-top
 
 # Clock tree, routing and GDS of the top, each from the stage database before it
 cts-top: place-top
-	$(TOP_FLOW) cts
+	$(TOP_STAGES) cts -- $(TOP_FLOW) cts
 
 # The top's global route runs flow/cagg/global_route_stage.tcl in place of
 # the flow's stage, which stops on the top's residue of overflow after its
 # route and writes no database (see the script).
 grt-top: cts-top
-	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_STAGES) clock_route grt -- $(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 
 # The clock nets are routed first, alone, global and detailed
 # (flow/cagg/clock_route.tcl); the global route of the other nets keeps
@@ -227,12 +247,12 @@ grt-probe-top:
 TOP_ROUTE_ITERATIONS ?= 64
 
 route-top: grt-top
-	$(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	$(TOP_STAGES) route -- $(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  DETAILED_ROUTE_ARGS="-droute_end_iter $(TOP_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1" \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: route-top
-	$(TOP_FLOW) finish
+	$(TOP_STAGES) finish -- $(TOP_FLOW) finish
 
 # ECO on the routed top into the variant eco, with the partition's scripts:
 # hold in shift and func, setup, legalization and routing of the touched nets,
@@ -249,10 +269,11 @@ TOP_ECO_LOGS = build/flow/cagg/logs/asap7/cagg/eco
 TOP_SCAN_IN_BUFFERS = $(foreach chain,32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47,scan_in[$(chain)])
 
 eco-top: final-top
-	$(MAKE) $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_STAGES) eco -- $(MAKE) $(TOP_ECO_RESULTS)/6_final.odb
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/eco_shift.tcl flow/eco_route.tcl \
-  flow/eco_detail_route.tcl flow/eco_hold_chains.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+  $(TOP_RESULTS)/6_final.sdc flow/eco_shift.tcl flow/eco_route.tcl flow/eco_detail_route.tcl \
+  flow/eco_hold_chains.tcl
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
 	  ECO_PORT_BUFFERS="$(TOP_SCAN_IN_BUFFERS)" ECO_HOLD_CHAIN_CELL=HB4xp67_ASAP7_75t_R
