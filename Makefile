@@ -344,9 +344,23 @@ bench-mutants:
 # CI places only the partition; the top is checked by check-floorplan.
 ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad \
   four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad \
-  report-cells-bad report-floorplan-bad flat-timing-bad
+  report-cells-bad report-floorplan-bad flat-timing-bad check-stages check-stages-bad
 
-.PHONY: four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad
+.PHONY: four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad \
+  check-stages check-stages-bad
+
+# Stage fingerprints on a stand-in flow of four stages in a throw-away folder:
+# touched inputs, a comment and another thread count redo nothing, a changed
+# input redoes its stage and the later ones only, and a missing input stops
+# the call.
+check-stages:
+	scripts/check_stages.sh
+
+# The self-test must fail on a variable table that ties the placement
+# density to the clock tree stage.
+check-stages-bad:
+	scripts/check_stages.sh tests/cases/stages_table_density_in_cts.yaml; test $$? -eq 1
+	@echo "stage self-test failed with the placement density tied to the clock tree, as it must"
 
 # Four-state reset runs in Icarus
 four-state:

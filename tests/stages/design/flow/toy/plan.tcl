@@ -1,0 +1,1 @@
+set plan_pitch 2.16

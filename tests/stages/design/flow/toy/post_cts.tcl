@@ -1,0 +1,1 @@
+set goal $::env(CTS_GOAL_PS)

@@ -1,0 +1,3 @@
+module toy (input logic clk, input logic d, output logic q);
+  always_ff @(posedge clk) q <= d;
+endmodule
