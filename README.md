@@ -132,10 +132,12 @@ lock, design, bench, mutant and coverage checks of the sign-off, the flow of
 `cagg_port` through placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
-scan shift of the placed partition, and the failing cases of the project's own
-checks (each must be seen to fail). A run from a clean checkout of d9604db
-with an empty HOME passed its 13 steps in 21 minutes (8 threads, beside
-probes); the commits after it change only documents and run records.
+scan shift of the placed partition, the stage fingerprint self-test, and the
+failing cases of the project's own checks (each must be seen to fail). A run
+from a clean checkout of d9604db with an empty HOME passed its 13 steps in 21
+minutes (8 threads, beside probes); the commits after it up to f754087 change
+only documents and run records, and the stage fingerprints that came later
+have not been through a CI run.
 
 | target | what it does |
 |---|---|
@@ -161,6 +163,13 @@ probes); the commits after it change only documents and run records.
 | `make images` | the placement pictures in doc/images |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own reports and scan shift runs on the routed databases; names every step that failed |
 | `make power-sources-top` | the feed points of the top's supply nets for its `[power]` table |
+
+A flow stage is redone only when the content of what it reads has changed:
+its settings and hook scripts, the constraints, the RTL, the partition views
+for the top, and the result of the stage before it. scripts/stages.py keeps a
+fingerprint of these beside each stage's results and re-dates the results
+that still match, so a fresh checkout or a touched file redoes nothing
+(`make check-stages` shows this on a stand-in flow).
 
 `make signoff` builds both levels to GDS, runs the full sign-off of each level
 (`signoff run signoff/cagg_port.toml` on the partition's database after the
