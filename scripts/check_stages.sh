@@ -19,18 +19,22 @@ mkdir -p build
 cores=1
 dont_use='SDF* ICG*'
 
-# A call of the level's flow, as the project's targets make it:
-# stages 'STAGE...' TARGET
+# A call of the level's flow, or of the project's own rule for the ECO, as
+# the project's targets make them: stages 'STAGE...' TARGET
 stages() {
   local flow=(make --no-print-directory -C "$work/flow" "NUM_CORES=$cores" "DONT_USE_CELLS=$dont_use"
     "DESIGN_CONFIG=$work/project/flow/toy/config.mk" "WORK_HOME=$work/project/build")
-  # shellcheck disable=SC2086
-  python3 "$root/scripts/stages.py" --flow "$(printf '%q ' "${flow[@]}")" --chain 'synth floorplan place cts' \
-    $1 -- "${flow[@]}" "$2"
+  local command=("${flow[@]}" "$2")
+  if [ "$1" = eco ]; then
+    command=(make --no-print-directory "$2")
+  fi
+  python3 "$root/scripts/stages.py" --flow "$(printf '%q ' "${flow[@]}")" --chain 'synth floorplan place cts eco' \
+    $1 -- "${command[@]}"
 }
 build() {
   : > build/ran.log
-  stages 'synth floorplan place' place >> build/stages.log 2>&1 && stages cts cts >> build/stages.log 2>&1
+  stages 'synth floorplan place' place >> build/stages.log 2>&1 && stages cts cts >> build/stages.log 2>&1 \
+    && stages eco build/results/fake/toy/eco/6_final.odb >> build/stages.log 2>&1
 }
 
 failed=0
@@ -47,12 +51,12 @@ expect() {
 }
 
 # First build
-build; expect "first build" $? "synth floorplan place cts"
+build; expect "first build" $? "synth floorplan place cts eco"
 [ "$failed" -eq 0 ] || exit 2
 
 # Dates alone: every source touched, as by a fresh checkout, a comment added
 # to the settings, and another thread count
-touch rtl/toy.sv constraints/toy.sdc flow/toy/*
+touch rtl/toy.sv constraints/toy.sdc flow/toy/* Makefile
 build; expect "every input touched" $? ""
 echo "# floorplan after the pin plan" >> flow/toy/config.mk
 build; expect "comment in the settings" $? ""
@@ -62,17 +66,19 @@ cores=1
 
 # Content: each change redoes its stage and the later ones only
 echo "set plan_pitch 4.32" > flow/toy/plan.tcl
-build; expect "script sourced by the floorplan hook" $? "floorplan place cts"
+build; expect "script sourced by the floorplan hook" $? "floorplan place cts eco"
 sed -i 's/^export CTS_GOAL_PS = .*/export CTS_GOAL_PS = 280/' flow/toy/config.mk
-build; expect "setting read by the clock tree hook" $? "cts"
+build; expect "setting read by the clock tree hook" $? "cts eco"
 sed -i 's/^export PLACE_DENSITY = .*/export PLACE_DENSITY = 0.65/' flow/toy/config.mk
-build; expect "placement density" $? "place cts"
+build; expect "placement density" $? "place cts eco"
+sed -i 's/^ECO_BUFFERS = .*/ECO_BUFFERS = BUFx8/' Makefile
+build; expect "setting in the ECO rule" $? "eco"
 echo "create_clock -name clk -period 0.900 [get_ports clk]" > constraints/toy.sdc
-build; expect "constraints" $? "synth floorplan place cts"
+build; expect "constraints" $? "synth floorplan place cts eco"
 dont_use='SDF* ICG* DFFHQx4*'
-build; expect "DONT_USE_CELLS on the command line" $? "synth floorplan place cts"
+build; expect "DONT_USE_CELLS on the command line" $? "synth floorplan place cts eco"
 sed -i 's/d;/~d;/' rtl/toy.sv
-build; expect "RTL" $? "synth floorplan place cts"
+build; expect "RTL" $? "synth floorplan place cts eco"
 touch rtl/toy.sv
 build; expect "RTL touched after the change" $? ""
 

@@ -1,0 +1,1 @@
+insert_buffer $::env(ECO_BUFFERS)
