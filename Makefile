@@ -30,7 +30,8 @@ VIEWS = build/flow/cagg_port/views
 # fingerprint changed is removed with every later stage of its level before
 # the command runs. A stage that matches gets its results re-dated, so the
 # flow's date rules leave it alone, and when every named stage matches the
-# command does not run.
+# command does not run. Results without a fingerprint, from a folder built
+# before them, are redone unless STAGES_ADOPT=1 is given once.
 STAGES = python3 scripts/stages.py
 PORT_STAGES = $(STAGES) --flow '$(PORT_FLOW)' --chain 'synth floorplan place cts grt route finish eco views'
 TOP_STAGES = $(STAGES) --flow '$(TOP_FLOW)' --chain 'synth floorplan place cts clock_route grt route finish eco'
@@ -349,10 +350,10 @@ ci: bench-mutants ci-flow early check-floorplan-port check-floorplan-bad \
 .PHONY: four-state four-state-bad scan-shift-port scan-shift-bad scan-shift-exception-bad \
   check-stages check-stages-bad
 
-# Stage fingerprints on a stand-in flow of four stages in a throw-away folder:
-# touched inputs, a comment and another thread count redo nothing, a changed
-# input redoes its stage and the later ones only, and a missing input stops
-# the call.
+# Stage fingerprints on a stand-in flow of four stages and an ECO rule in a
+# throw-away folder: touched inputs, a comment and another thread count redo
+# nothing, a changed input redoes its stage and the later ones only, and a
+# missing input stops the call.
 check-stages:
 	scripts/check_stages.sh
 

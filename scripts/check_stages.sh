@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Self-test of the stage fingerprints on a stand-in flow: scripts/check_stages.sh [TABLE]
+# Self-test of the stage fingerprints on a stand-in flow and ECO rule: scripts/check_stages.sh [TABLE]
 # TABLE replaces the stand-in flow's variable table. Exit status 0 when every
 # check passes, 1 when one fails, 2 when the test itself cannot run.
 set -uo pipefail
@@ -81,6 +81,13 @@ sed -i 's/d;/~d;/' rtl/toy.sv
 build; expect "RTL" $? "synth floorplan place cts eco"
 touch rtl/toy.sv
 build; expect "RTL touched after the change" $? ""
+
+# Results without fingerprints are redone, or adopted with STAGES_ADOPT=1
+rm build/results/fake/toy/*/*.fingerprint
+STAGES_ADOPT=1 build; expect "fingerprints removed, STAGES_ADOPT=1" $? ""
+build; expect "adopted stages" $? ""
+rm build/results/fake/toy/base/place.fingerprint
+build; expect "placement fingerprint removed" $? "place cts eco"
 
 # A missing input stops the call before anything runs or is removed
 rm flow/toy/plan.tcl

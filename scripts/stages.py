@@ -492,9 +492,13 @@ def record(level, stages, command, pending):
         if any(before.get(key) != items.get(key) for key in inputs):
             print(f"stages: {stage} of {level.design} not recorded, its inputs changed during the run")
             break
-        os.makedirs(level.folders[stage], exist_ok=True)
-        with open(level.stamp_path(stage), "w") as stamp:
-            json.dump({"fingerprint": total, "items": items}, stamp, indent=1, sort_keys=True)
+        write_stamp(level, stage, total, items)
+
+
+def write_stamp(level, stage, total, items):
+    os.makedirs(level.folders[stage], exist_ok=True)
+    with open(level.stamp_path(stage), "w") as stamp:
+        json.dump({"fingerprint": total, "items": items}, stamp, indent=1, sort_keys=True)
 
 
 def main():
@@ -528,6 +532,14 @@ def main():
                 stored = level.stored(stage)
                 if level.complete(stage):
                     total, items = level.fingerprint(stage, command, order)
+                    # With STAGES_ADOPT=1, complete results without a
+                    # fingerprint (a folder built before the fingerprints)
+                    # are taken as built from the present inputs instead of
+                    # being redone.
+                    if stored is None and os.environ.get("STAGES_ADOPT") == "1" and not report_only:
+                        write_stamp(level, stage, total, items)
+                        stored = {"fingerprint": total}
+                        print(f"stages: {stage} of {level.design} adopted as built from the present inputs")
                     if stored and stored["fingerprint"] == total:
                         print(f"stages: {stage} of {level.design} is up to date")
                         if not report_only:
