@@ -221,7 +221,7 @@ class Level:
         if os.path.isfile(self.cache_path):
             with open(self.cache_path) as cache:
                 self.cache = json.load(cache)
-        self.project_rules = None
+        self.project_databases = {}
 
     # Paths
     def name(self, path):
@@ -280,6 +280,15 @@ class Level:
             for table_stage in stages:
                 for path in self.file_words(self.values.get(name, "")):
                     hooks.setdefault(table_stage, []).append(path)
+        # The project's own rules for a flow stage (the top's clock route and
+        # global route) add their scripts to that stage's hooks.
+        rules = self.project_database([self.flow[0]])[0]
+        for target, rule in rules.items():
+            owner = self.stage_of(target)
+            if owner is not None and len(TABLE_STAGES[owner]) == 1:
+                table_stage = next(iter(TABLE_STAGES[owner]))
+                hooks.setdefault(table_stage, []).extend(
+                    os.path.abspath(word) for word in rule["prerequisites"] if word.endswith(".tcl"))
         scripts = {table_stage: [self.text(path) for path in self.sourced(paths) if path.endswith(".tcl")]
                    for table_stage, paths in hooks.items()}
         chosen, explicit = [], []
@@ -343,12 +352,16 @@ class Level:
         return self.values.get(name, self.info.get(name, ""))
 
     # Project rules of the stages that the project runs itself
-    def project_rule(self, command, stage, named):
-        if self.project_rules is None:
-            argv = [command[0]] + [word for word in command[1:] if word.startswith("-") or ASSIGNMENT.match(word)]
+    def project_database(self, argv):
+        key = tuple(argv)
+        if key not in self.project_databases:
             text = run_query(argv, "stage-dump: ; @:", print_database=True)
-            self.project_rules = (database_rules(text), database_variables(text))
-        rules, variables = self.project_rules
+            self.project_databases[key] = (database_rules(text), database_variables(text))
+        return self.project_databases[key]
+
+    def project_rule(self, command, stage, named):
+        argv = [command[0]] + [word for word in command[1:] if word.startswith("-") or ASSIGNMENT.match(word)]
+        rules, variables = self.project_database(argv)
         _, targets = split_command(command)
         candidates = targets + [word for target in targets for word in rules.get(target, {}).get("prerequisites", [])]
         for candidate in candidates:
