@@ -185,3 +185,17 @@ As they stood at commit 2f45b1e, before cagg-29's global route and repair:
   (cagg-28).
 - top core_clk skew on cagg-27's global routes: 272.3 ps at SS, 228.0 ps at
   FF (with CLOCK_PARASITICS=global_routing, 1d1b351).
+
+
+README rows replaced by cagg-30
+-------------------------------
+
+As they stood at commit f754087, before cagg-30's repair:
+
+- hold buffers, top: 9.67% of cell area after the repair on cagg-29's global
+  routes (23,615 buffers, 48.0% of them on scan links); report-hold-top on
+  cagg-29's global route (d9604db). That repair read its clock nets with
+  pins missing from their routes.
+- SLVT share, top: 3.43% after the repair on cagg-29's global routes.
+- top global route: setup -149.2 ps (TNS -2.80 ns) after the repair, hold
+  -0.7 ps (cagg-29, repair of d9604db).

@@ -1,0 +1,122 @@
+cagg 30: routed clock nets kept out of the incremental routes
+=============================================================
+
+cagg-29's repair on the global routes added 9,931 hold buffers for 2,718
+endpoints, although its routes, read in a fresh session, had only 528
+endpoints within the 15 ps hold margin. cagg-30 finds the cause in the repair
+stage itself, mends it (commit 9b74fa2) and runs the repair again on
+cagg-29's saved routes (5_1_grt_unrepaired.odb, cagg-28's tree, cagg_port-15's
+views), 3 threads beside the detailed route below.
+
+Cause
+-----
+
+The repair brackets each of its steps with ``global_route -start_incremental``
+and ``-end_incremental``. The clock nets carry their own detailed wires
+(cagg-29), and after the bracket the router no longer returns their guides
+from the database but routes taken from those wires, which miss pins. A
+probe loaded the saved routes, estimated the parasitics, ran the bracket with
+no edit in between, and estimated again:
+
+.. code-block:: text
+
+                                          hold (min)   setup (max)   EST-0026 lines
+   estimate after loading                 -74.88 ps    -338.23 ps    0
+   after start and end, no edit          -124.45 ps    -320.55 ps    1,001
+   same, clock nets flagged special       -74.88 ps    -338.23 ps    0
+     while the bracket runs
+
+   [WARNING EST-0026] Missing route to pin clock_trunk_u_queue7_u_ram_low_u_macro_clk_0/A in net core_clk.
+   [WARNING EST-0026] Missing route to pin u_read_bus1.downstream_data\[85\]$_DFF_P_/CLK in net clknet_leaf_197_core_clk_regs.
+
+The 1,001 lines are the logger's cap, about 500 pins printed twice, so
+the true count is not known. cagg-29's hold repair started from the same
+-124.45 ps that the probe shows, and buffered for clock skew that the real
+wires do not have. Two other remedies were tried and dropped. Reading a
+SPEF of the clock nets' wires replaced every other net's parasitics (116,772
+drivers left unannotated, and setup read +29.4 ps). Reading the clock nets'
+guides back with ``read_guides`` after the bracket still printed the
+warnings, and hold read -172.05 ps.
+
+Before the repair, the 528 endpoints within the margin were 329 scan inputs,
+190 SRAM pins and 9 paths from input ports.
+
+Fix
+---
+
+The stage now flags the routed clock nets special for the length of each
+incremental bracket and clears the flag before each estimate. The router then
+leaves them alone and their guides stay as the database holds them. The
+log prints ``Routed clock nets kept out of the incremental routes: 1781``.
+
+Repair
+------
+
+.. code-block:: text
+
+                               cagg-29 (d9604db)       cagg-30 (9b74fa2)
+   design repair               935 buffers, 529 nets   935 buffers, 529 nets
+     setup after it            -211.5 ps               -202.15 ps
+   setup repair                -145.2 ps, 207 endpts   -50.0 ps, 13 endpoints
+   hold repair                 2,718 endpoints,        1,996 endpoints,
+                               9,931 buffers, 35 min   721 buffers, 25 min
+   after the last route        setup -149.2 ps         setup -89.65 ps
+                               TNS -2.80 ns            TNS -1.45 ns
+                               hold -0.7 ps            hold +10.65 ps
+   cells                       128,298, 17,809.2 um2   118,140, 17,068.1 um2
+   hold buffers (all stages)   23,615, 9.67%           13,477, 5.76%
+   SLVT                        3.43% of cells          3.54% of cells
+   queue channels 1 to 7       66.4 to 83.3%           66.3 to 72.4%
+   queue 1 to 7 inner          66.0 to 72.5%           61.1 to 67.8%
+   stage time                  41 min, 8 threads       34 min, 3 threads
+
+The cell figures come from ``make report-cells-top`` and
+``report-hold-top``, and the utilization from ``report-regions-top``, each on
+the stage's 5_1_grt.odb. Of cagg-30's hold buffers, 10,931 (81.1%) sit on
+scan links, most of them from the repair after the tree. The last
+incremental route still warned of congestion (GRT-0115), and the count was
+not read. Every one of the 1,781 clock nets kept its wires. All seven queue
+channels and five queue interiors remain over their 65% ceiling.
+
+The setup repair ended at u_core_regs.core_rdata[9]. The hold repair and the
+legalization after it took setup from -50.0 to -89.65 ps. Those paths
+have not been read.
+
+Detailed route of cagg-29's routes
+----------------------------------
+
+The full route of cagg-29's repaired routes was started on 12 threads. It was
+stopped in its second iteration when the repair above replaced those routes:
+
+.. code-block:: text
+
+   iteration 0: 118,247 violations, 37.5 min, 31.1 GB at its peak
+     (7 threads in cagg-29: the same count, 48.3 min)
+   iteration 1: 74,847 violations at 70% of the iteration after 29.5 min
+
+The router's marker file for iteration 0 lists 55,734 markers against the
+118,247 of its log. Sorted by region (``make report-regions-top`` with
+DRC_REPORT, on cagg-29's database):
+
+.. code-block:: text
+
+   region              markers  per 1,000 cells  most common
+   queue channel 8        5,293            1,650  M3 Short 1,103, M2 EolKeepOut 525
+   queue channel 4        4,388            1,149  M3 Short 744, M5 Short 359
+   queue channel 6        4,534            1,142  M5 Short 561, M3 Short 358
+   spine                  3,900              964  M2 Short 595, M4 Short 299
+   queue 7 inner          2,590              517  M3 Short 210, M3 Metal Spacing 204
+   east column west       7,901              332  M2 EolKeepOut 1,047, M2 EOL 803
+   east column middle     6,575              372  M2 EolKeepOut 882, M2 EOL 632
+   north strip            6,443              388  M2 Recheck 841, M3 Metal Spacing 610
+   by what they touch: wires 46,860, power grid 6,792, SRAM 1,528, cells 538
+
+The markers are densest in the queue channels that the repair had filled
+past their ceiling, and in the spine under the band.
+
+What is open
+------------
+
+The full detailed route of cagg-30's repaired routes runs on 12 threads
+(do-5_2_route, 64 iterations). Its result, the clock report on the routed
+database, the post-route timing and the sign-off of the top are still to come.

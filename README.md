@@ -25,8 +25,9 @@ database is the first pass (cagg-10), whose full sign-off run ends SIGNOFF
 OPEN with every open check in signoff/pending. The RTL last changed at
 6a52f7b, where a port keeps read data that it has acknowledged through its
 receive reset. That change lies inside the partition. The top's own RTL is
-unchanged. Only cagg-28 (through the tree) and cagg-29 (its clock route,
-global route and repair) ran on cagg_port-15's views; every other top run
+unchanged. Only cagg-28 (through the tree), cagg-29 (its clock route and
+global route) and cagg-30 (the repair after it) ran on cagg_port-15's views;
+every other top run
 below used earlier partition views (cagg-27 those of cagg_port-14), so the
 top's detailed route and sign-off need a new run on the present views.
 
@@ -48,19 +49,23 @@ Open, with the best figure and what limits it:
   98.7 ps behind its pin, and the partitions' clock pins spread 40 ps. The
   sign-off's port skew (the AXI port registers within 43 ps of the mean)
   has not been read on these routes.
-- The top's timing on its global routes. After the repair on cagg-29's
-  routes: setup -149.2 ps (TNS -2.80 ns), hold -0.7 ps, with 935
-  design-repair and 9,931 hold buffers; the hold buffers reach 9.67% of the
-  cell area against the 10% budget, and why the hold repair needed more
-  buffers than on cagg-27's routes has not been read.
+- The top's timing on its global routes. The repair now keeps the routed
+  clock nets out of its incremental routes (9b74fa2, cagg-30). Those routes
+  had dropped pins of the clock nets from the parasitics, and cagg-29's hold
+  repair had buffered for skew that the wires do not have. After the repair
+  on cagg-29's routes: setup -89.65 ps (TNS -1.45 ns), hold +10.65 ps, with
+  935 design-repair and 721 hold buffers (cagg-29: -149.2 ps, 9,931 hold
+  buffers). The paths that limit setup have not been read.
 - The top's detailed route. Its first iteration on cagg-27's repaired global
   routes left 109,585 violations (89 minutes on 10 threads, 30.9 GB), against
   57,971 on cagg-14's routes with half the M5 straps (cagg-20): the repair's
   hold buffers filled the queue channels to 66 to 74% against their 65%
   ceiling, and the spine under the band carries 6,148 markers. The rest of
   the route has not run. On cagg-29's routes the first iteration left
-  118,247 violations (48 minutes on 7 threads, 29.5 GB) and kept every clock
-  net's wires as the clock route made them; the later iterations have not run.
+  118,247 violations (37.5 minutes on 12 threads, 31.1 GB) and kept every
+  clock net's wires as the clock route made them. The second was stopped
+  at 74,847 when cagg-30's repair replaced those routes. The full route of
+  cagg-30's routes has not finished.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -88,13 +93,13 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | partition clock slew at TT | 60 ps | passes | cagg_port-15 sign-off |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
-| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 9.67% after the repair on the global routes (23,615 buffers, 48.0% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-29's global route (d9604db) and on cagg-10 (1975668) |
-| SLVT share | at most 35% | partition 2.81%; top 3.43% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-29's global route (d9604db) |
+| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 5.76% after the repair on the global routes (13,477 buffers, 81.1% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-30's global route (9b74fa2) and on cagg-10 (1975668) |
+| SLVT share | at most 35% | partition 2.81%; top 3.54% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-30's global route (9b74fa2) |
 | top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
 | top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 ps at SS, 78.3 ps at FF, window with the macros 143.2 / 133.0 ps (MISS); TT not read there | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
-| top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -149.2 ps (TNS -2.80 ns) after it; hold -0.7 ps | cagg-29 (clock nets routed first; repair d9604db) |
+| top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -89.65 ps (TNS -1.45 ns) after it; hold +10.65 ps | cagg-29 (clock nets routed first, d9604db); repair cagg-30 (9b74fa2) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
-| top detailed route | clean | 118,247 violations after iteration 0 on the present flow (cagg-29); 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
+| top detailed route | clean | 118,247 violations after iteration 0 on cagg-29's routes, 74,847 at 70% of iteration 1 (stopped); 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-15, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
@@ -134,10 +139,8 @@ unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, the stage fingerprint self-test, and the
 failing cases of the project's own checks (each must be seen to fail). A run
-from a clean checkout of d9604db with an empty HOME passed its 13 steps in 21
-minutes (8 threads, beside probes); the commits after it up to f754087 change
-only documents and run records, and the stage fingerprints that came later
-have not been through a CI run.
+from a clean checkout of a7a267b with an empty HOME passed its 15 steps in 24
+minutes (NUM_CORES=3, beside a repair and a detailed route of the top).
 
 | target | what it does |
 |---|---|
@@ -191,8 +194,9 @@ cagg-27 the tree took 68 minutes, pin access
 13 and the global route 30, and the repair after it 115 minutes, 103 of them
 in the hold repair. On cagg-29 the clock nets' detailed route took 20 minutes
 (8 threads, 17.4 GB), the global route of the rest 15 minutes (6 threads), and
-the repair 41 minutes (8 threads), 35 of them in the hold repair. Two
-iterations of its detailed route took 2 hours 17 minutes on 11 threads
+the repair 41 minutes (8 threads), 35 of them in the hold repair; cagg-30's
+repair took 34 minutes on 3 threads, 25 of them in the hold repair. Two
+iterations of the top's detailed route took 2 hours 17 minutes on 11 threads
 (cagg-20; a full route is estimated at 4 to 5 hours), and its sign-off 1
 hour 51 minutes on 12 threads (cagg-10). The top's detailed route needs the
 machine's memory to itself (about 30 GB).
