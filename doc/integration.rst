@@ -188,10 +188,10 @@ figures add each partition's internal tree from its Liberty view.
    * - cagg-29, the clock nets routed alone (their own detailed routes,
        extracted; cagg_port-15's views)
      - 591.3 ps
-     - not measured
+     - 469.3 ps
      - 401.0 ps
-     - 74.2 / not measured / 78.3 ps (window with the partitions' registers
-       and the SRAM pins 143.2 / not measured / 133.0 ps)
+     - 74.2 / 76.8 / 78.3 ps (window with the partitions' registers
+       and the SRAM pins 143.2 / 132.1 / 133.0 ps)
    * - cagg-10 routed, ``make report-clocks-top`` (the flow's SPEF)
      - 1,089.5 ps
      - 919.4 ps
@@ -204,9 +204,9 @@ registers and the SRAM pins is 751.3 / 710.0 / 687.6 ps. These figures show
 the detours of that run's global route, not the tree as built. The flow now
 routes the clock nets first and alone and routes the other nets around their
 wires, which keeps the tree's balance (cagg-29). cagg-09 and
-cagg-14 are trees before routing, and no tree that met its target has been
-measured at TT or FF. The implementation plan estimates that 600 ps at SS is
-about 350 ps at FF, which is an estimate and not a measurement.
+cagg-14 are trees before routing. cagg-29's tree is within its 600 ps at SS
+(591.3 ps) and measures 401.0 ps at FF, where the implementation plan had
+estimated about 350 ps.
 
 Receive, time and register clocks of the top:
 

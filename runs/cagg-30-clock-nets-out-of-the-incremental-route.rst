@@ -82,6 +82,16 @@ The setup repair ended at u_core_regs.core_rdata[9]. The hold repair and the
 legalization after it took setup from -50.0 to -89.65 ps. Those paths
 have not been read.
 
+The repair leaves the clock nets' wires and cells as they were, so cagg-29's
+clock figures stand. ``report_clocks.tcl`` at TT on cagg-29's clock routes
+with the same extracted SPEF gives the corner that cagg-29 did not read:
+
+.. code-block:: text
+
+   core_clk skew 76.8 ps, mean insertion 469.3 ps (424.6 to 501.4)
+   MISS core_clk window with macros 132.1 ps over 100 ps
+   rxN_clk windows 48.2 to 48.7 ps
+
 Detailed route of cagg-29's routes
 ----------------------------------
 

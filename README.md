@@ -96,7 +96,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 5.76% after the repair on the global routes (13,477 buffers, 81.1% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-30's global route (9b74fa2) and on cagg-10 (1975668) |
 | SLVT share | at most 35% | partition 2.81%; top 3.54% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-30's global route (9b74fa2) |
 | top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
-| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 ps at SS, 78.3 ps at FF, window with the macros 143.2 / 133.0 ps (MISS); TT not read there | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
+| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 / 76.8 / 78.3 ps, window with the macros 143.2 / 132.1 / 133.0 ps (MISS) | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
 | top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -89.65 ps (TNS -1.45 ns) after it; hold +10.65 ps | cagg-29 (clock nets routed first, d9604db); repair cagg-30 (9b74fa2) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
 | top detailed route | clean | 118,247 violations after iteration 0 on cagg-29's routes, 74,847 at 70% of iteration 1 (stopped); 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
