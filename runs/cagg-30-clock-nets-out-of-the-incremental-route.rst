@@ -124,9 +124,47 @@ DRC_REPORT, on cagg-29's database):
 The markers are densest in the queue channels that the repair had filled
 past their ceiling, and in the spine under the band.
 
+Detailed route of cagg-30's routes
+----------------------------------
+
+The flow's detailed route (do-5_2_route, up to 64 iterations, 12 threads) on
+cagg-30's repaired routes:
+
+.. code-block:: text
+
+   iteration   violations   time      (cagg-29's routes)
+   0               93,244   31.8 min   118,247
+   1               25,806   34.3 min   (stopped at 74,847, 70% through)
+   2               19,460   19.2 min
+   3               13,608   28.3 min
+   peak memory 31.4 GB
+
+Iteration 1's markers by region, on cagg-30's database:
+
+.. code-block:: text
+
+   region              markers  per 1,000 cells  most common
+   spine                  5,636            1,385  M2 Short 1,460, M4 Short 889
+   queue channel 8        4,437            1,362  M3 Short 666, M2 EolKeepOut 558
+   east column west       5,759              242  M2 EolKeepOut 1,341, M3 Metal Spacing 732
+   east column middle     2,722              161  M2 EolKeepOut 981
+   north strip            1,701              105  M2 EolKeepOut 312
+   elsewhere              1,467                   M6 Short 732 (over the macros)
+   queue channels 1 to 7  30 to 774 each
+
+Of the spine's markers, 4,718 lie between x 380 and 440 um, its east
+end, where the queue band's buses turn into the east column. Cells in the
+column's corner next to it (x 455 to 500 um, y 165 to 215 um) cover
+1,674.6 um2 of its 2,250 um2. That is the merge's rows (TOP_MERGE_ROWS, 100
+to 205 um) at their north end, with bins of 10.8 um at up to 97.8%. The cells
+are 7,628 unnamed gates (816.9 um2), 1,803 named merge cells (657.2 um2),
+729 hold and 678 repair buffers.
+
 What is open
 ------------
 
-The full detailed route of cagg-30's repaired routes runs on 12 threads
-(do-5_2_route, 64 iterations). Its result, the clock report on the routed
-database, the post-route timing and the sign-off of the top are still to come.
+The rest of the detailed route, the clock report on the routed database, the
+post-route timing and the sign-off of the top. The markers left after three
+iterations gather where the merge's rows meet the queue band's buses, so the
+placement there is the next thing to change: lower density in the north end
+of the merge's rows, or taller rows.
