@@ -137,6 +137,8 @@ cagg-30's repaired routes:
    1               25,806   34.3 min   (stopped at 74,847, 70% through)
    2               19,460   19.2 min
    3               13,608   28.3 min
+   4               12,162   20.7 min
+   5               11,960 at 40% of the iteration, when it was stopped
    peak memory 31.4 GB
 
 Iteration 1's markers by region, on cagg-30's database:
@@ -159,6 +161,21 @@ column's corner next to it (x 455 to 500 um, y 165 to 215 um) cover
 to 205 um) at their north end, with bins of 10.8 um at up to 97.8%. The cells
 are 7,628 unnamed gates (816.9 um2), 1,803 named merge cells (657.2 um2),
 729 hold and 678 repair buffers.
+
+After iteration 3 the same corner holds most of what is left: the spine
+4,072 markers, queue channel 8 3,149, the east column's west third 2,620 and
+middle third 791, and 1,394 outside every region, most of them M6 shorts.
+Of the 1,054 M6 shorts, 827 lie at x 400 to 440 um, y 160
+to 240 um, over queue 7's SRAMs and queue channel 8. The rest of the die
+carries 1,582, queue channel 6 (414) and queue 7's interior (369) leading,
+both beside the corner. Iteration 4 took off 11% and iteration 5 another
+202 markers in 40% of its way, so the route was stopped. At that rate it
+would not have ended within the session.
+
+The global route had no overflow there. The global route's hook lets it fill
+M4 to M7 almost to their tracks (derated by 0.05 and 0). If the detailed
+router cannot realize that density where the buses turn, a global route that
+derates the corner should move wires out of it. cagg-31 probes that.
 
 What is open
 ------------

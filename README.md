@@ -64,8 +64,13 @@ Open, with the best figure and what limits it:
   the route has not run. On cagg-29's routes the first iteration left
   118,247 violations (37.5 minutes on 12 threads, 31.1 GB) and kept every
   clock net's wires as the clock route made them. The second was stopped
-  at 74,847 when cagg-30's repair replaced those routes. The full route of
-  cagg-30's routes has not finished.
+  at 74,847 when cagg-30's repair replaced those routes. On cagg-30's
+  routes the route left 93,244, 25,806, 19,460, 13,608 and 12,162
+  violations after iterations 0 to 4 (12 threads, 31.4 GB), and was stopped
+  in iteration 5 as it no longer converged. Most of what was left lies in
+  one corner, where the queue band's buses turn into the east column (x 380
+  to 500 um, y 160 to 245 um). There the global route had no overflow, but
+  cells stand at up to 97.8% in 10.8 um bins.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -99,7 +104,7 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 / 76.8 / 78.3 ps, window with the macros 143.2 / 132.1 / 133.0 ps (MISS) | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
 | top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -89.65 ps (TNS -1.45 ns) after it; hold +10.65 ps | cagg-29 (clock nets routed first, d9604db); repair cagg-30 (9b74fa2) |
 | top global route on the placement | (a probe) | 707 overflow with the merge's rows, 1,471 without | make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
-| top detailed route | clean | 118,247 violations after iteration 0 on cagg-29's routes, 74,847 at 70% of iteration 1 (stopped); 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
+| top detailed route | clean | 12,162 violations after iteration 4 on cagg-30's routes (stopped in iteration 5, not converging); 118,247 after iteration 0 on cagg-29's routes; 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-30 (9b74fa2); cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-15, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
