@@ -303,6 +303,75 @@ for util, (i, j) in sorted(dense, reverse=True)[: settings["hot_bins"]]:
     cy = y0 + (j + 0.5) * bin_um
     print(f"  {util:5.1f}% at x {cx:7.2f} y {cy:7.2f} ({region_of(cx, cy)})")
 
+# Nets into the east column. Every net between the partitions or the queue
+# band and the column crosses the line just east of partition 7 and queue 7's
+# high SRAM. A horizontal layer crosses that line only where no macro there
+# blocks it (a macro counts as blocking each layer that its view obstructs, over
+# its whole height), so over the macros M6 alone carries them. Tracks are the
+# free length over the layer's pitch, before supply straps and the global
+# route's derating.
+line_x = max(partitions[7][2], rams[(7, "high")][2])
+inside = 0
+across = 0
+for net in block.getNets():
+    if net.getSigType() != "SIGNAL":
+        continue
+    west = east = False
+    near = False
+    for iterm in net.getITerms():
+        ok, px, py = iterm.getAvgXY()
+        if not ok:
+            b = iterm.getInst().getBBox()
+            px = (b.xMin() + b.xMax()) / 2
+        px /= dbu
+        if px < line_x:
+            west = True
+        elif px >= column_x:
+            east = True
+        else:
+            near = True
+    for bterm in net.getBTerms():
+        b = bterm.getBBox()
+        px = (b.xMin() + b.xMax()) / 2 / dbu
+        if px < line_x:
+            west = True
+        elif px >= column_x:
+            east = True
+    if west and (east or near):
+        across += 1
+    elif east and near:
+        inside += 1
+blocked = defaultdict(list)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isBlock():
+        continue
+    b = box_of(inst)
+    if not (b[0] <= line_x - 1.0 < b[2]):
+        continue
+    for layer in {obs.getTechLayer().getName() for obs in master.getObstructions() if obs.getTechLayer()}:
+        blocked[layer].append((b[1], b[3]))
+print()
+print(f"Nets across x {line_x:.2f}, east of partition 7 and queue 7: {across}; "
+      f"between the channel east of them and the east column (x {column_x:.2f}) alone: {inside}")
+print(f"Horizontal tracks across x {line_x - 1.0:.2f}, macros' obstructions taken out:")
+tech = db.getTech()
+for layer in tech.getLayers():
+    if layer.getType() != "ROUTING" or layer.getDirection() != "HORIZONTAL":
+        continue
+    name = layer.getName()
+    if not re.match(r"^M[2-7]$", name) or layer.getPitch() <= 0:
+        continue
+    spans = sorted(blocked[name])
+    free = 0.0
+    top = y0
+    for low, high in spans:
+        if low > top:
+            free += low - top
+        top = max(top, high)
+    free += max(0.0, y1 - top)
+    print(f"  {name}: {free:6.1f} um free, {free * dbu / layer.getPitch():7.0f} tracks")
+
 # Router markers by region
 drc_path = os.environ.get("DRC_REPORT", "")
 if drc_path:

@@ -1,0 +1,120 @@
+cagg 31: the crossing into the east column
+==========================================
+
+cagg-30's detailed route stopped at 12,162 violations, most of them where
+the queue band's buses turn into the east column (x 380 to 500 um, y 160 to
+245 um). Its global route had no overflow, but only because M4 to M7 were
+derated by 0.05 and 0 there. cagg-31 asks whether that corner has the tracks
+that its routes use, first at the global route and then at placement, and
+takes the floorplan change that the answer points to through the tree, the
+clock route and the global route.
+
+Every figure below comes from the flow files of 9b74fa2, with the probe's
+settings given on the command line or by the hook's environment, on
+cagg_port-15's views.
+
+Global route with a margin on the upper layers
+----------------------------------------------
+
+The global route of cagg-29 (on cagg-28's tree, from the clock nets' own
+routes, 5_0_clock_routed.odb) was run again under two settings, each on 6
+threads (pin access 8.4 min, route 29.1 and 26.0 min):
+
+.. code-block:: text
+
+                                    overflow            wire (um)
+   cagg-29: M4 0.05, M5-M7 0        0                   1,997,005
+   A: M4 0.15, M5-M7 0.10           288 (M4 147,        2,155,671
+                                    M6 113, M2 27, M7 1)
+   B: as cagg-29, and in x 380-470, 985 (M6 617,        2,117,566
+      y 160-245 one obstruction     M4 294, M2 62)
+      every four tracks on M4-M7
+
+B's obstructions (1,596 of them) took about a third of M4 to M7's tracks in
+its box: the router's original resources fell by 45,243 on M4, 64,289 on M5,
+49,465 on M6 and 49,319 on M7. They were removed before the database was
+written. Both settings overflow at x 400 to 440 um, A mostly at y 140 to 280,
+B at y 140 to 240. The region adjustment of the router
+(``set_global_routing_region_adjustment`` on the same box) was tried first
+and dropped: the router's resource table then gave derated resources far
+above the original ones (M2 2.63 M to 20.8 M, a reduction of -690%).
+
+A was repaired on its routes as cagg-30 was (6 threads):
+
+.. code-block:: text
+
+                             cagg-30 (margin 0)     A (margin 0.10)
+   before the repair         -338.23 ps             -659.49 ps
+   design repair             935 buffers            2,060 buffers, 1,146 nets
+     setup after it          -202.15 ps             -396.43 ps
+   setup repair              -50.0 ps               -260.0 ps (RSZ-0062)
+   hold repair               1,996 endpoints,       1,883 endpoints,
+                             721 buffers            3,102 buffers
+   after the last route      setup -89.65 ps        setup -187.07 ps
+                             TNS -1.45 ns           TNS -61.56 ns
+                             hold +10.65 ps         hold +2.94 ps
+
+So the corner has no spare tracks: any margin on its upper layers overflows
+there and sends the buses round, and the detours cost 100 to 300 ps of setup.
+A and B were not routed in detail.
+
+What crosses
+------------
+
+``make report-regions-top`` now counts the nets that cross the line just east
+of partition 7 and queue 7's high SRAM (x 428.54 um), and the horizontal
+tracks there outside the macros' obstructions. On cagg-28's placement:
+
+.. code-block:: text
+
+   Nets across x 428.54, east of partition 7 and queue 7: 2400; between the
+   channel east of them and the east column (x 436.75) alone: 2198
+     M2:   32.6 um free,     907 tracks
+     M4:   32.6 um free,     680 tracks
+     M6:  278.6 um free,    4354 tracks
+
+The partitions obstruct M1 to M5 and the queue SRAMs M1 to M4, so M2 and M4
+cross only in the three strips outside the macros (receive strip, spine and
+north strip, 32.6 um together), and M6 everywhere else. Of these strips only
+the spine (4.32 um) lies at the height of the merge's rows, where the nets
+go.
+
+Placement
+---------
+
+Three placements were made from cagg-28's floorplan and compared by a global
+route on the placement with the same margin as A and five extra rounds (the
+stage's probe), against cagg-28's own placement:
+
+.. code-block:: text
+
+                          probe overflow   wire (um)   setup after     placer's
+                                                       placement       inflation
+   cagg-28 (spine 4.32,   3,499            1,932,280   -84.1 ps, 2     +10.8%
+     merge rows 100-205)  (M4 1,706, M6 1,651)
+   merge rows 30-135      2,225            2,184,663   -360.9 ps, 989  +39.8%
+   merge rows 60-165      2,686            2,432,060   -242.5 ps, 107  +61.4%
+   spine 15.12 um         2,518            1,847,593   -0.7 ps, 1      +11.3%
+     (band foot at        (M4 1,139, M6 1,056, M2 300)
+     183.6 um)
+
+Lower merge rows spread the overflow south over partition 7, but the placer
+saw more congestion, inflated its cells by 40 to 61% and lengthened the wire
+by 13 to 26%, and setup lost 160 to 280 ps. The wider spine, taken from the
+north strip (21.9% used; 8.4% after), lowered the overflow by 28% and the
+wire by 4%, and placement setup came to -0.7 ps. Its overflow still lies at
+x 400 to 440 um, y 120 to 200 um. It moves the strips' M2 and M4 to the
+height where the merge's inputs arrive rather than adding any, so the line
+carries as many tracks as before (2,528 nets across it, 1,591 more between
+the channel and the column alone). The densest bins at the merge rows' north
+end stay at 94 to 96% (93.9% on cagg-28's placement, 96.0% here).
+
+The plan now places the band's foot at 183.6 um (flow/cagg/plan.tcl), and
+the run goes on from this placement through the tree, the clock route and
+the global route with the project's own derating (M4 0.05, M5 to M7 0).
+
+What is open
+------------
+
+The corner's cell density, the detailed route, the clock report, the
+post-route timing and the sign-off of the top.
