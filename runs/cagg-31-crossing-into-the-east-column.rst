@@ -9,9 +9,10 @@ that its routes use, first at the global route and then at placement, and
 takes the floorplan change that the answer points to through the tree, the
 clock route and the global route.
 
-Every figure below comes from the flow files of 9b74fa2, with the probe's
-settings given on the command line or by the hook's environment, on
-cagg_port-15's views.
+Every figure below comes from the flow files of 9b74fa2 on cagg_port-15's
+views, with each probe's settings given on the command line or by the
+global route hook's environment (the probes' hook code was not committed);
+the run on the present floorplan has the files of dced905.
 
 Global route with a margin on the upper layers
 ----------------------------------------------
@@ -109,12 +110,75 @@ carries as many tracks as before (2,528 nets across it, 1,591 more between
 the channel and the column alone). The densest bins at the merge rows' north
 end stay at 94 to 96% (93.9% on cagg-28's placement, 96.0% here).
 
-The plan now places the band's foot at 183.6 um (flow/cagg/plan.tcl), and
-the run goes on from this placement through the tree, the clock route and
-the global route with the project's own derating (M4 0.05, M5 to M7 0).
+The plan now places the band's foot at 183.6 um (flow/cagg/plan.tcl). A
+fifth placement of that floorplan without the placer's routability mode
+(GPL_ROUTABILITY_DRIVEN = 0) did not converge: its overflow stood at 0.75
+after 3,600 iterations with a density penalty of 1e25, and it was stopped.
+With the mode on, the placer ends on its snapshot of least routing
+congestion at a density overflow of 0.25 (0.19 on cagg-28's placement),
+which leaves the dense bins above.
+
+The run on the present floorplan
+--------------------------------
+
+cagg-31 takes the placement of the wider spine through the flow's stages,
+with the project's own derating (M4 0.05, M5 to M7 0), on 14 threads:
+
+.. code-block:: text
+
+                                 cagg-31 (dced905)       cagg-28 to 30
+   tree                          34.5 min                (cagg-28)
+     setup after its repair      -56.5 ps, 6 endpoints   -89.1 ps, 7
+     hold after its repair       -106.1 ps,              -114.7 ps,
+                                 1,305 buffers           10,245 buffers
+   clock nets routed alone       1,712 of 1,712,         1,781, 0 after
+                                 0 violations after      6 iterations,
+                                 4 iterations, 15.0 min  20.1 min
+   global route                  38 overflow             0
+                                 1,914,639 um            1,997,005 um
+                                 pin access 4.4 min,
+                                 route 19.4 min
+   repair on the global routes   27.6 min                (cagg-30)
+     before it                   setup -512.7 ps         -338.23 ps
+                                 hold -92.1 ps           -74.88 ps
+     design repair               1,632 buffers, 861 nets 935 buffers
+       setup after it            -231.9 ps               -202.15 ps
+     setup repair                -90.07 ps, 71 endpoints -50.0 ps, 13
+     hold repair                 1,595 endpoints,        1,996 endpoints,
+                                 1,856 buffers           721 buffers
+     after the last route        setup -102.18 ps        -89.65 ps
+                                 TNS -2.09 ns            -1.45 ns
+                                 hold -2.06 ps           +10.65 ps
+   cells                         116,876, 17,158.9 um2   118,140, 17,068.1
+   hold buffers (all stages)     13,731, 5.83%           13,477, 5.76%
+   SLVT                          4.55% of cells          3.54% of cells
+
+The setup repair ended at the clone of the register bank's clock gate
+enable (clone_1_u_core_regs.u_config_gate.u_icg/ENA). The last incremental
+route warned of congestion (GRT-0115) and its count was not read. Cell
+figures come from ``make report-cells-top`` and ``report-hold-top`` on the
+stage's 5_1_grt.odb.
+
+The tree balanced worse on this floorplan. ``report_clocks.tcl`` on the
+tree (placement parasitics):
+
+.. code-block:: text
+
+   core_clk skew     128.4 / 114.5 / 112.5 ps at SS / TT / FF
+                     (cagg-28: 88.3 / 87.9 / 97.2 ps)
+   window with the macros  151.0 / 143.8 / 140.7 ps
+   earliest u_read_bus3.downstream_data[135]  575.1 ps at SS
+   latest   u_axi.queue_data_q[1][133]        703.5 ps at SS
+
+``make report-regions-top`` on 5_1_grt.odb: the spine holds 2,667.8 um2 of
+cells (45.6%), the north strip 11.1%, queue channels 1 to 8 48.0 to 75.5%
+(five over the 65% ceiling) and the densest bins are again at the merge
+rows' north end, 92.2 to 98.9% at x 449 to 482 um, y 179 to 201 um. 2,627
+nets cross the line east of partition 7 and queue 7.
 
 What is open
 ------------
 
-The corner's cell density, the detailed route, the clock report, the
-post-route timing and the sign-off of the top.
+The corner's cell density, the tree's skew on this floorplan, the rest of
+the detailed route, the clock report on the routes, the post-route timing
+and the sign-off of the top.
