@@ -539,13 +539,11 @@ pins, and its ``cagg_rx_stage`` fills the strip of 5.4 um between the pins and
 the partition, so receive data enters from the south. The width adds up as
 9 x 8.208 (a channel west of each partition and one east of partition 7) +
 8 x 45.36 + 123.12 (east column) = 559.872 um. The height adds up as 6.48
-(receive stage strip and core margin) + 162 (partitions) + 15.12 (spine) + 84
-(queue band) + 13.2 (north strip and core margin) = 280.8 um. The spine was
-first 4.32 um. Every net between the band or the partitions and the east
-column crosses the line east of partition 7 and queue 7's SRAM, where M2 and
-M4 pass only in the strips outside the macros; the spine is the strip at the
-height of the merge's rows, and it was widened from the north strip (run
-cagg-31). Every step is a
+(receive stage strip and core margin) + 162 (partitions) + 4.32 (spine) + 84
+(queue band) + 24 (north strip and core margin) = 280.8 um. Every net
+between the band or the partitions and the east column crosses the line east
+of partition 7 and queue 7's SRAM, where M2 and M4 pass only in the strips
+outside the macros (run cagg-31). Every step is a
 multiple of 0.432 um across and 2.16 um up, so partitions and macros land on
 the routing tracks.
 

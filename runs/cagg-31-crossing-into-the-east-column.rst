@@ -110,8 +110,8 @@ carries as many tracks as before (2,528 nets across it, 1,591 more between
 the channel and the column alone). The densest bins at the merge rows' north
 end stay at 94 to 96% (93.9% on cagg-28's placement, 96.0% here).
 
-The plan now places the band's foot at 183.6 um (flow/cagg/plan.tcl). A
-fifth placement of that floorplan without the placer's routability mode
+Commit dced905 placed the band's foot at 183.6 um (flow/cagg/plan.tcl),
+and the run below took that floorplan to the detailed route. A fifth placement of that floorplan without the placer's routability mode
 (GPL_ROUTABILITY_DRIVEN = 0) did not converge: its overflow stood at 0.75
 after 3,600 iterations with a density penalty of 1e25, and it was stopped.
 With the mode on, the placer ends on its snapshot of least routing
@@ -176,9 +176,47 @@ cells (45.6%), the north strip 11.1%, queue channels 1 to 8 48.0 to 75.5%
 rows' north end, 92.2 to 98.9% at x 449 to 482 um, y 179 to 201 um. 2,627
 nets cross the line east of partition 7 and queue 7.
 
+Detailed route
+--------------
+
+The flow's detailed route (do-5_2_route, up to 64 iterations, 14 threads)
+on the repaired routes:
+
+.. code-block:: text
+
+   iteration   violations   time       (cagg-30, 12 threads)
+   0              117,752   27.7 min   93,244
+   1               41,095   29.6 min   25,806
+   2               33,134 at 90% of the iteration, when   19,460
+                   it was stopped
+   peak memory 31.6 GB
+
+Iteration 1's marker file (33,242 markers) by region, against cagg-30's:
+
+.. code-block:: text
+
+   region               cagg-31   cagg-30   most common (cagg-31)
+   spine                 10,510     5,636   M2 Short 2,478, M4 Short 1,478
+   east column west      12,966     5,759   M2 EolKeepOut 1,955, M2 Short 1,569
+   east column middle     4,571     2,722   M2 EolKeepOut 993
+   queue channel 8        1,365     4,437   M3 Metal Spacing 242
+   north strip              250     1,701
+   queue channels 1-7    30-420    30-774
+   elsewhere                578     1,467   M6 Short 165 (cagg-30: 732)
+
+The wider spine took the markers off queue channel 8, the north strip and
+M6 over queue 7, but doubled them in the spine and in the column beside it:
+7,966 of the spine's markers lie at x 360 to 436 um, and 12,070 of the
+column's west third at y 160 to 220 um. The spine held 2,668 um2 of cells
+after the repair (45.6%), many of them moved there from the north strip,
+and they crowd its east end where the band's nets turn. The route was worse
+than cagg-30's at both iterations, and the tree's skew was worse too, so the
+floorplan was taken back to the 4.32 um spine and the route was stopped.
+
 What is open
 ------------
 
-The corner's cell density, the tree's skew on this floorplan, the rest of
-the detailed route, the clock report on the routes, the post-route timing
-and the sign-off of the top.
+The corner: fewer nets across the line east of partition 7 and queue 7, or
+more room for their turns, without crowding cells into it. Then the
+detailed route, the clock report on the routes, the post-route timing and
+the sign-off of the top, on the 4.32 um spine.

@@ -204,7 +204,7 @@ As they stood at commit f754087, before cagg-30's repair:
 README text replaced by cagg-31
 -------------------------------
 
-As it stood at commit a072d92, before the spine was widened:
+As it stood at commit a072d92, before cagg-31:
 
 - The top's detailed route. Its first iteration on cagg-27's repaired global
   routes left 109,585 violations (89 minutes on 10 threads, 30.9 GB), against
@@ -220,16 +220,3 @@ As it stood at commit a072d92, before the spine was widened:
   lies in one corner, where the queue band's buses turn into the east column
   (x 380 to 500 um, y 160 to 245 um). There the global route had no
   overflow, but cells stand at up to 97.8% in 10.8 um bins.
-- The top's global route had no overflow (cagg-28: 342) on cagg-29's clock
-  routes; the repair on them had dropped pins of the clock nets from the
-  parasitics before 9b74fa2, and cagg-29's hold repair had buffered for skew
-  that the wires do not have.
-
-README rows replaced by cagg-31 (earlier floorplan, spine 4.32 um):
-
-- hold buffers, top: 5.76% after the repair on cagg-29's global routes
-  (13,477 buffers, 81.1% of them on scan links); report-hold-top on cagg-30's
-  global route (9b74fa2).
-- SLVT share, top: 3.54% after the repair on the global routes (cagg-30).
-- top setup after the tree: -89.1 ps at SS (a register-port read data flop,
-  7 endpoints); hold -114.7 ps, 10,245 hold buffers (cagg-28, 17eedba).

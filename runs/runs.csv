@@ -46,4 +46,4 @@ cagg_port-15,cagg_port,6_final after both ECO rounds (read data kept through the
 cagg-28,cagg,5_1_grt global route before repair (cagg_port-15 views; committed flow of 17eedba; repair stopped),-332.9 (global routes before repair; -89.1 after the tree),-110924 (global routes before repair),-241.9 (global routes before repair; -114.7 after the tree),342,not run,not read
 cagg-29,cagg,5_2_route iteration 0 after the global route and its repair (cagg-28 tree; clock nets routed first and alone; repair of d9604db),-149.2 (global routes after repair; -338.2 before),-2796 (global routes after repair),-0.7 (global routes after repair),0 (before repair),118247 (detailed route iteration 0),17809 (after the repair)
 cagg-30,cagg,5_1_grt repair on the global routes (cagg-29 routes; routed clock nets kept out of the incremental routes; 9b74fa2),-89.65 (global routes after repair; -338.2 before),-1448 (global routes after repair),+10.65 (global routes after repair),0 (before repair),12162 (detailed route iteration 4; stopped in iteration 5),17068 (after the repair)
-cagg-31,cagg,5_1_grt repair on the global routes (spine widened to 15.12 um; dced905; cagg_port-15 views),-102.18 (global routes after repair; -512.7 before),-2094 (global routes after repair),-2.06 (global routes after repair),38 (before repair),running,17159 (after the repair)
+cagg-31,cagg,5_2_route iteration 1 (spine widened to 15.12 um; dced905; floorplan taken back after it; cagg_port-15 views),-102.18 (global routes after repair; -512.7 before),-2094 (global routes after repair),-2.06 (global routes after repair),38 (before repair),41095 (detailed route iteration 1; stopped in iteration 2),17159 (after the repair)

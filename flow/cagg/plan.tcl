@@ -47,15 +47,9 @@ proc cut_span {pieces x0 x1} {
   return $kept
 }
 
-# Queue band, its foot 15.12 um above the partitions. Across the line east of
-# partition 7 and queue 7's SRAM, M2 and M4 pass only outside the macros, in
-# the strips under, between and over them (32.6 um in all); the spine between
-# the partitions and the band is the one at the height of the merge's rows.
-# Raised from 4.32 um (taken from the north strip, 25% used), a global route
-# on the placement with M4 derated by 0.15 and M5 to M7 by 0.10 left 2,518
-# overflow against 3,499, for 4% less wire, and placement setup -0.7 ps
-# against -84.1 ps (cagg-31).
-set top_queue_y 183.6
+# Queue band, its foot 4.32 um above the partitions (a spine of 15.12 um
+# routed worse in detail: run cagg-31)
+set top_queue_y 172.8
 
 # South edge: each receive port right under its partition, at the same
 # positions as the partition's own pins, then the core clock and reset in the

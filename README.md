@@ -13,8 +13,8 @@ hardened once and placed eight times, and the top `cagg` (559.9 x 280.8 um).
 
 The routed top of the first pass (run cagg-10, not clean; supplies and fill
 hidden). The routed partition is doc/images/cagg_port_routed.png
-(cagg_port-15), and the placed top doc/images/cagg_placed.png (cagg-31 after
-its tree, on the present floorplan).
+(cagg_port-15), and the placed top doc/images/cagg_placed.png (cagg-28 after
+its tree, with the merge's rows).
 
 ## Status
 
@@ -25,13 +25,12 @@ database is the first pass (cagg-10), whose full sign-off run ends SIGNOFF
 OPEN with every open check in signoff/pending. The RTL last changed at
 6a52f7b, where a port keeps read data that it has acknowledged through its
 receive reset. That change lies inside the partition. The top's own RTL is
-unchanged. The top's floorplan changed at dced905, where the queue band's
-foot moved up to widen the spine (cagg-31). cagg-31 ran that floorplan
-through its tree, clock route, global route and the repair after it;
-cagg-28 to cagg-30 ran the earlier floorplan on the same partition views
-(cagg_port-15), and every other top run below used earlier partition views
-(cagg-27 those of cagg_port-14). The top's detailed route and sign-off need
-a run on the present floorplan and views.
+unchanged. Only cagg-28 (through the tree), cagg-29 (its clock route and
+global route) and cagg-30 (the repair after it) ran the present floorplan on
+cagg_port-15's views; cagg-31 ran a wider spine (dced905) into its third
+detailed-route iteration, and it was taken back. Every other top run below
+used earlier partition views (cagg-27 those of cagg_port-14), so the top's
+detailed route and sign-off need a new run on the present views.
 
 Closed: the partition's full sign-off and every one of its own reports (clock
 windows, flat timing, hold buffers, SLVT, floorplan), the top's size against
@@ -41,39 +40,36 @@ shift through every chain of both levels.
 
 Open, with the best figure and what limits it:
 
-- The top's clock tree. The clock nets are routed first, alone, and the
-  global route of the other nets keeps their wires (d9604db, cagg-29): on
-  cagg-28's tree, core_clk skew on the extracted clock wires is 74.2 ps at
-  SS and 78.3 ps at FF (among the signal nets, cagg-28: 260.8 and 250.3 ps).
+- The top's clock tree on its routes. The clock nets are routed first,
+  alone, and the global route of the other nets keeps their wires
+  (d9604db, cagg-29): on cagg-28's tree, core_clk skew on the extracted clock
+  wires is 74.2 ps at SS and 78.3 ps at FF (among the signal nets, cagg-28:
+  260.8 and 250.3 ps), and the global route has no overflow (cagg-28: 342).
   The window with the partitions' and SRAMs' registers still misses 100 ps
   (143.2 ps at SS, 133.0 ps at FF): a partition's own registers spread
-  98.7 ps behind its pin, and the partitions' clock pins spread 40 ps. On the
-  present floorplan (cagg-31) the tree itself misses too: skew 128.4 / 114.5
-  / 112.5 ps at SS / TT / FF after the tree (cagg-28: 88.3 / 87.9 / 97.2 ps),
-  between the read bus's third stage (earliest) and the AXI master's queue
-  (latest); its clock routes have not been read. The sign-off's port skew
-  (the AXI port registers within 43 ps of the mean) has not been read on
-  any routes.
+  98.7 ps behind its pin, and the partitions' clock pins spread 40 ps. The
+  sign-off's port skew (the AXI port registers within 43 ps of the mean)
+  has not been read on these routes.
 - The top's timing on its global routes. The repair keeps the routed clock
   nets out of its incremental routes (9b74fa2, cagg-30): on cagg-29's routes
-  it ends at setup -89.65 ps (TNS -1.45 ns) and hold +10.65 ps. On the
-  present floorplan (cagg-31): setup -102.18 ps (TNS -2.09 ns), hold
-  -2.06 ps, with 1,632 design-repair and 1,856 hold buffers; the setup
-  repair ends at the clone of the register bank's clock gate enable.
+  it ends at setup -89.65 ps (TNS -1.45 ns) and hold +10.65 ps, with 935
+  design-repair and 721 hold buffers.
 - The top's detailed route. On cagg-30's routes the route left 93,244,
   25,806, 19,460, 13,608 and 12,162 violations after iterations 0 to 4
   (12 threads, 31.4 GB), and was stopped in iteration 5 as it no longer
   converged. Most of what was left lies where the queue band's buses turn
-  into the east column (x 380 to 500 um, y 160 to 245 um). That corner has
-  no spare tracks (cagg-31): with a margin of 0.10 on M5 to M7 and 0.15 on
-  M4 the global route overflows 288 there and the repair ends 100 ps worse
-  in setup. Every net between the band or partitions and the column (2,400
-  on cagg-28's placement) crosses the line east of partition 7 and queue 7,
-  where M2 and M4 pass only in 32.6 um of strips outside the macros. The
-  spine, the strip at the merge's height, is now 15.12 um wide (dced905):
-  the probe's overflow at placement fell from 3,499 to 2,518 and the global
-  route's wire by 4%, but the merge rows' north end still has bins at 92 to
-  99% after the repair. cagg-31's detailed route is running.
+  into the east column (x 380 to 500 um, y 160 to 245 um), where cells stand
+  at up to 97.8% in 10.8 um bins. That corner has no spare tracks
+  (cagg-31): with a margin of 0.10 on M5 to M7 and 0.15 on M4 the global
+  route overflows 288 there, and the repair ends 100 ps worse in setup.
+  Every net between the band or the partitions and the column (2,400 on
+  cagg-28's placement) crosses the line east of partition 7 and queue 7,
+  where M2 and M4 pass only in 32.6 um of strips outside the macros
+  (`make report-regions-top`). A spine of 15.12 um, taken from the north
+  strip, lowered the global route's overflow on the placement and its wire,
+  but drew cells to the spine's east end: its detailed route was worse
+  (cagg-31), and the floorplan stays as it was. What the corner needs, fewer
+  nets across that line or more room for their turns, is not settled.
 - Top clocks, electrical, routing, DRC and LVS: cagg-10's figures stand in
   signoff/pending until a clean route replaces them.
 - `make signoff` has not run from a clean checkout in one go. Its steps add up
@@ -101,13 +97,13 @@ runs/history.rst the figures of earlier runs that no longer stand.
 | partition clock slew at TT | 60 ps | passes | cagg_port-15 sign-off |
 | top size | at most 264,000 (176,000 planned) | 88,082 cells | signoff --only size (2f3be52) |
 | outline | 160,000 um² top, 7,350 um² partition | 157,212 um², 7,348 um² | flow/cagg/plan.tcl, flow/cagg_port/config.mk |
-| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 5.83% after the repair on the global routes (13,731 buffers, 81.2% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-31's global route (dced905) and on cagg-10 (1975668) |
-| SLVT share | at most 35% | partition 2.81%; top 4.55% of cells (3.59% of their area) after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-31's global route (dced905) |
-| top setup after the tree | met | -56.5 ps at SS (the clone of the register bank's clock gate enable, 6 endpoints); hold -106.1 ps, 1,305 hold buffers | cagg-31 (dced905, cagg_port-15's views) |
-| top core_clk skew | 100 ps at SS, TT, FF | after the tree 128.4 / 114.5 / 112.5 ps, window with the macros 151.0 / 143.8 / 140.7 ps (MISS); on the earlier floorplan after the tree 88.3 / 87.9 / 97.2 ps, and on the clock nets' own detailed routes 74.2 / 76.8 / 78.3 ps, window with the macros 143.2 / 132.1 / 133.0 ps (MISS) | report_clocks.tcl on cagg-31's tree (dced905); make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
-| top global route | no overflow, timing near | 38 overflow before the repair (not read after it); setup -512.7 ps before it, -102.18 ps (TNS -2.09 ns) after it; hold -2.06 ps. On the earlier floorplan: no overflow, setup -89.65 ps (TNS -1.45 ns) and hold +10.65 ps after the repair | cagg-31 (dced905); cagg-29 (d9604db) with cagg-30's repair (9b74fa2) |
-| top global route on the placement | (a probe) | with M4 derated by 0.15 and M5 to M7 by 0.10: 2,518 overflow on the present floorplan, 3,499 on the earlier one; with the flow's derating, 707 with the merge's rows and 1,471 without (earlier floorplan) | the stage's probe on cagg-31's and cagg-28's placements (dced905); make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
-| top detailed route | clean | 12,162 violations after iteration 4 on cagg-30's routes (stopped in iteration 5, not converging); 118,247 after iteration 0 on cagg-29's routes; 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-30 (9b74fa2); cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
+| hold buffers | 8% (partition), 10% (top) of cell area | 5.23%; top 5.76% after the repair on the global routes (13,477 buffers, 81.1% of them on scan links), 5.62% routed in the first pass | make report-hold-port on cagg_port-15; report-hold-top on cagg-30's global route (9b74fa2) and on cagg-10 (1975668) |
+| SLVT share | at most 35% | partition 2.81%; top 3.54% after the repair on the global routes | make report-cells-port on cagg_port-15; report-cells-top on cagg-30's global route (9b74fa2) |
+| top setup after the tree | met | -89.1 ps at SS (a register-port read data flop, 7 endpoints); hold -114.7 ps, 10,245 hold buffers | cagg-28 (17eedba, cagg_port-15's views) |
+| top core_clk skew | 100 ps at SS, TT, FF | after the tree 88.3 / 87.9 / 97.2 ps, window with the macros 121.6 / 131.0 / 142.5 ps (MISS); on the clock nets' own detailed routes 74.2 / 76.8 / 78.3 ps, window with the macros 143.2 / 132.1 / 133.0 ps (MISS) | make report-clocks-top on cagg-28's tree; report_clocks.tcl on cagg-29's clock routes with their extracted SPEF (d9604db) |
+| top global route | no overflow, timing near | no overflow before the repair; setup -338.2 ps before it, -89.65 ps (TNS -1.45 ns) after it; hold +10.65 ps | cagg-29 (clock nets routed first, d9604db); repair cagg-30 (9b74fa2) |
+| top global route on the placement | (a probe) | with M4 derated by 0.15 and M5 to M7 by 0.10: 3,499 overflow; 2,518 with a spine of 15.12 um; with the flow's derating, 707 with the merge's rows and 1,471 without | the stage's probe on cagg-28's and cagg-31's placements; make grt-probe-top on cagg-25 (dc5c60e) and cagg-23 |
+| top detailed route | clean | 12,162 violations after iteration 4 on cagg-30's routes (stopped in iteration 5, not converging); with a spine of 15.12 um, 117,752 and 41,095 after iterations 0 and 1 (cagg-30: 93,244 and 25,806); 118,247 after iteration 0 on cagg-29's routes; 109,585 on cagg-27's routes; 70,583 and 17,058 after iterations 0 and 1 on cagg-14's routes, 57,971 and 11,589 with half the M5 straps | cagg-30 (9b74fa2); cagg-31 (dced905, reverted); cagg-29 (d9604db); cagg-27 (64071cb); cagg-18; cagg-20 (34c0953 grid) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, the rest in signoff/pending | cagg-10 (48058b0) |
 | scan shift simulation | every chain | partition 4 chains, top 48 chains (routed) | make scan-shift-port-routed on cagg_port-15, scan-shift-top-routed on cagg-10 |
 | four-state reset run | no control output unknown | top 71 and partition 6 outputs known | make four-state (3053e6d) |
