@@ -143,8 +143,8 @@ unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off of both levels, the floorplan check, the four-state reset run, the
 scan shift of the placed partition, the stage fingerprint self-test, and the
 failing cases of the project's own checks (each must be seen to fail). A run
-from a clean checkout of a7a267b with an empty HOME passed its 15 steps in 24
-minutes (NUM_CORES=3, beside a repair and a detailed route of the top).
+from a clean checkout of 97093dc with an empty HOME passed its 15 steps in 21
+minutes (NUM_CORES=12).
 
 | target | what it does |
 |---|---|
